@@ -1,0 +1,420 @@
+.. ======================================================================
+.. interface.rst   ports, registers and ordering rules of hortensia_itp
+.. ======================================================================
+
+=====================================
+hortensia-itp interface specification
+=====================================
+
+1. Overview
+===========
+
+hortensia_itp predicts the targets of indirect branches for both threads
+of a core and serves the core's BTB with reads of its target store. All
+ports but the APB slave are synchronous to ``clk`` (850 MHz). The APB
+slave is synchronous to ``pclk`` (100 MHz), which is asynchronous to
+``clk``. Cycle numbers in this document count rising edges of ``clk``.
+A transfer takes place in the cycle in which valid and ready are both
+high at the rising edge that ends it.
+
+The parameter ``CHECKPOINTS`` is 20, so a checkpoint id is 5 bits wide
+and takes the values 0 to 19.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and scan ports are listed below.
+
+================ ===== ===== =================================================
+Port             Dir   Width Function
+================ ===== ===== =================================================
+clk              in    1     core clock, 850 MHz
+rst_n            in    1     core reset, active low, asserted asynchronously
+pclk             in    1     APB clock, 100 MHz
+presetn          in    1     APB reset, active low, asserted asynchronously
+scan_en          in    1     scan shift enable, 0 in functional mode
+scan_in          in    9     scan chain inputs (chains 0 to 7 on clk, 8 on pclk)
+scan_out         out   9     scan chain outputs, tied low until scan insertion
+================ ===== ===== =================================================
+
+2.2 Fetch port (north edge)
+---------------------------
+
+The fetch port takes one request per cycle for either thread and returns
+one response per accepted request, in order.
+
+================ ===== ===== =================================================
+Port             Dir   Width Function
+================ ===== ===== =================================================
+fetch_req_valid  in    1     request valid
+fetch_req_ready  out   2     bit t is high when a request of thread t is taken
+fetch_req_thread in    1     thread of the request
+fetch_req_pc     in    48    address of the indirect branch
+fetch_rsp_valid  out   1     response valid
+fetch_rsp_ready  in    1     response ready
+fetch_rsp_hit    out   1     a target is predicted
+fetch_rsp_target out   48    predicted target, zero on a miss
+fetch_rsp_ckpt   out   5     checkpoint id allocated to the request
+================ ===== ===== =================================================
+
+A request is accepted when ``fetch_req_valid`` and
+``fetch_req_ready[fetch_req_thread]`` are both high. ``fetch_req_ready``
+comes from registers and never depends on the request inputs of the same
+cycle.
+
+2.3 BTB read ports (north edge)
+-------------------------------
+
+The two BTB read ports ``btb0_`` and ``btb1_`` are identical. A read
+returns the target held at an index of the store. The response has no
+backpressure.
+
+================= ===== ===== ================================================
+Port              Dir   Width Function
+================= ===== ===== ================================================
+btbN_req_valid    in    1     read request valid
+btbN_req_ready    out   1     read request ready, from a register
+btbN_req_index    in    11    store index (way in bits 10:8, set in bits 7:0)
+btbN_rsp_valid    out   1     read data valid, one cycle per accepted read
+btbN_rsp_target   out   48    target field of the entry
+================= ===== ===== ================================================
+
+2.4 Update port (south edge)
+----------------------------
+
+The branch unit reports the outcome of each predicted branch on the
+update port. The port is credit based. The branch unit starts with no
+credits after ``rst_n``, spends one credit for each cycle with
+``upd_valid`` high, and gains one for each cycle with ``upd_credit``
+high. The block never returns more than 16 credits in all.
+
+================= ===== ===== ================================================
+Port              Dir   Width Function
+================= ===== ===== ================================================
+upd_valid         in    1     update valid, only while a credit is held
+upd_thread        in    1     thread of the branch
+upd_ckpt          in    5     checkpoint id from the prediction's response
+upd_mispredict    in    1     the prediction was wrong
+upd_pc            in    48    address of the branch
+upd_target        in    48    resolved target
+upd_credit        out   1     one pulse returns one credit
+================= ===== ===== ================================================
+
+2.5 APB slave (west edge)
+-------------------------
+
+The APB4 slave has 32-bit data and a 12-bit byte address.
+
+================= ===== ===== ================================================
+Port              Dir   Width Function
+================= ===== ===== ================================================
+apb_psel          in    1     select
+apb_penable       in    1     access phase
+apb_pwrite        in    1     write
+apb_paddr         in    12    byte address, bits 1:0 ignored
+apb_pwdata        in    32    write data
+apb_pstrb         in    4     byte strobes of a write
+apb_pprot         in    3     protection, bit 0 (privileged) needed for writes
+apb_prdata        out   32    read data
+apb_pready        out   1     access complete
+apb_pslverr       out   1     access failed
+================= ===== ===== ================================================
+
+3. Hashing and table formats
+============================
+
+3.1 Folds
+---------
+
+The folds below are exact, and the reference model computes them in the
+same way. ``h`` is a 96-bit history and ``t`` a 48-bit target.
+
+=============== ===============================================================
+Name            Definition
+=============== ===============================================================
+fold9(h)        XOR of h[9k+8:9k] for k = 0 to 10, h zero-extended to 99 bits
+fold18(h)       XOR of h[18k+17:18k] for k = 0 to 5, h zero-extended to 108 bits
+swap18(x)       {x[8:0], x[17:9]}
+fold8(t)        t[7:0] ^ t[15:8] ^ t[23:16] ^ t[31:24] ^ t[39:32] ^ t[47:40]
+insert(h, f)    {h[91:0], 4'b0000} ^ {88'b0, f}, with f 8 bits wide
+=============== ===============================================================
+
+3.2 History and hash
+--------------------
+
+Each thread has a 96-bit speculative path history, zero after ``rst_n``.
+A prediction with a hit changes it to ``insert(h, fold8(target))`` and a
+miss to ``insert(h, 8'h00)``. A killed prediction leaves it unchanged.
+
+Prediction j of a thread hashes the lagged history ``hl``, the history
+after prediction j-4 of the same thread. The first three predictions
+after ``rst_n`` and any prediction whose j-4 precedes the reset use the
+reset history (zero). The lag counts predictions on the path, so the
+cycle spacing of requests never changes a set or tag. After a repair at
+checkpoint c, prediction c+1 hashes the history after prediction c-3.
+
+================ ==============================================================
+Field            Definition
+================ ==============================================================
+set[8:0]         pc[10:2] ^ pc[19:11] ^ fold9(hl)
+tag[17:0]        pc[37:20] ^ {8'b0, pc[47:38]} ^ swap18(fold18(hl))
+================ ==============================================================
+
+3.3 Indirect target table
+-------------------------
+
+The table has 512 sets of four ways. SRAM k (k = set[8]) holds the set in
+row set[7:0], with way w in bits 32w+31 to 32w.
+
+====== ===========================================
+Bits   Field
+====== ===========================================
+31     valid
+30:13  tag
+12:2   target index
+1:0    confidence
+====== ===========================================
+
+3.4 Target store
+----------------
+
+The store has 256 sets of eight ways. Way w is held in bank w, and the
+set of a target is fold8(target). The index of an entry is {way, set}.
+Since every entry of set s holds a target whose fold is s, the history
+insertion of a hit equals bits 7:0 of its index.
+
+====== ===========================================
+Bits   Field
+====== ===========================================
+63     valid
+62:61  hysteresis
+60:13  target
+12:0   zero
+====== ===========================================
+
+4. Fetch port behaviour
+=======================
+
+4.1 Prediction
+--------------
+
+An accepted request of thread t is given the checkpoint at the tail of
+t's ring. Its response carries that checkpoint id. The response is a hit
+when the global enable is set, the request is not killed, and some valid
+way of the ITT row of its set holds its tag (the lowest such way when
+several do). A hit returns the target field of the store entry named by
+that way's index. A miss returns zero.
+
+With ``fetch_rsp_ready`` high and the response FIFO empty, a request
+accepted in cycle A gives ``fetch_rsp_valid`` in cycle A+5. Responses
+leave in the order of acceptance, across both threads. The FIFO holds
+eight responses, and ``fetch_req_ready`` is lowered so that it never
+overflows.
+
+4.2 Checkpoints
+---------------
+
+Each thread has a ring of 20 checkpoints with a head and a tail. A
+checkpoint is live from its allocation until the head passes it or a
+repair frees it. A live checkpoint is resolved by its update. The head
+advances at most one entry per cycle over resolved entries, which become
+free. ``fetch_req_ready[t]`` is low while all 20 checkpoints of t are
+live or allocated to requests in flight.
+
+4.3 Ready
+---------
+
+``fetch_req_ready`` is low for both threads while ``rst_n`` is asserted,
+during the reset synchronizer's two cycles, during a table sweep, and for
+one cycle for each table slot or BTB bubble (section 6.3). Bit t is also
+low when thread t has no free checkpoint, in the cycle after a
+mispredict of thread t on the update port, and when the in-flight
+requests and the responses in the FIFO could fill it. Apart from these
+cases it is high.
+
+5. Update port behaviour
+========================
+
+5.1 Resolution and repair
+-------------------------
+
+Updates are handled one per cycle in arrival order. An update on the
+port in cycle U takes effect in cycle U+1, against the checkpoint rings
+as every earlier update left them.
+
+============================== ===============================================
+Case                           Effect
+============================== ===============================================
+checkpoint live and unresolved resolved. With upd_mispredict, also repaired
+checkpoint free or resolved    dropped, credit returned, UPDATE_ERROR set
+============================== ===============================================
+
+A repair of checkpoint c of thread t sets t's history to
+``insert(H(c), fold8(upd_target))``, where H(c) is the history held
+before prediction c's insertion, and moves the tail to c+1, which frees
+every checkpoint younger than c. Requests of t in flight before the
+response FIFO in cycle U+1 are killed. A killed request still responds in
+order, with ``fetch_rsp_hit`` low, and its checkpoint id is not to be
+used.
+
+5.2 Redirect boundary
+---------------------
+
+Let U be the cycle in which a mispredict of thread t is on the update
+port. ``fetch_req_ready[t]`` is low in cycle U+1, so the first request of
+t accepted after the redirect is accepted in U+2 or later, and it sees
+the repaired ring and history. The fetch unit sends no wrong-path request
+of t after cycle U. After a mispredict for c, the branch unit sends no
+update for a checkpoint of t younger than c.
+
+5.3 Training
+------------
+
+An update that resolves a checkpoint whose prediction was a hit, with
+``upd_mispredict`` low, confidence 3 and hysteresis 3, changes nothing
+and releases its credit. Every other resolving update enters the
+16-entry update queue, and its credit is owed when it leaves the queue.
+Dropped updates also owe their credit. Owed credits are returned one per
+cycle on ``upd_credit``.
+
+A queue entry trains with the resolved target T, the set s and tag g
+recomputed from ``upd_pc`` and the folded lagged history kept in the
+checkpoint, and the store set S = fold8(T). It reads ITT row s and store
+set S from all eight banks, then writes both back.
+
+1. Store. If a bank w holds a valid entry with target T (the lowest such
+   w), its hysteresis is raised by one, saturating at 3. Otherwise the
+   lowest way that is invalid or has hysteresis 0 is written with valid,
+   hysteresis 1 and T. Otherwise the allocation fails, every bank's
+   hysteresis in set S is lowered by one, and the ITT is not written.
+   The index I is {w, S}.
+2. ITT. If a valid way m of row s holds tag g (the lowest such m) and
+   its index is I, its confidence is raised by one, saturating at 3. If
+   its index differs, a confidence of 0 is replaced by index I, and any
+   other confidence is lowered by one. With no such way, the lowest
+   invalid way, else the lowest way of least confidence, is written with
+   valid, g, I and confidence 0.
+
+While the global enable is clear, queue entries leave without reading or
+writing the tables.
+
+6. Tables, BTB reads and slots
+==============================
+
+6.1 BTB reads
+-------------
+
+A read accepted in cycle A without a bank conflict gives
+``btbN_rsp_valid`` in cycle A+3, with the target field of entry
+``btbN_req_index``.
+
+6.2 Bank conflicts
+------------------
+
+A prediction, btb0 and btb1 meet at the banks in one cycle. Reads of one
+bank and one row share the read. Otherwise the prediction is served
+first, then a BTB port that has already waited, then btb0, then btb1. A
+port that loses keeps its request and holds ``btbN_req_ready`` low. A
+port that loses twice has one F0 bubble inserted for it, which reaches
+the banks three cycles later. With no table slot in the way, a BTB read
+therefore completes within nine cycles of its acceptance, even with both
+ports and a prediction every cycle on one bank.
+
+6.3 Table slots
+---------------
+
+Training and the sweep take the tables through slots. A slot is a cycle
+in which no fetch request is accepted, and it holds the ITT for one cycle
+and all eight banks for one cycle, three cycles apart. Each queue entry
+takes a read slot and a write slot. ``btbN_req_ready`` is low in the
+cycle before a slot reaches the banks, so an accepted BTB read never
+meets a slot. An entry whose ITT set or store set matches an older entry
+still in training waits for that entry's write slot.
+
+6.4 Order of table writes and reads
+-----------------------------------
+
+A prediction reads the ITT three cycles and the store one cycle before
+its response leaves F4. A write slot is seen by every later read of its
+row. Where a prediction or BTB read meets the training of its own row in
+flight, the order is free, and it returns either the old or the new
+content.
+
+7. Reset and sweep
+==================
+
+7.1 rst_n
+---------
+
+While ``rst_n`` is low, every ready, ``fetch_rsp_valid``,
+``btbN_rsp_valid`` and ``upd_credit`` is low, and ``upd_valid`` is
+ignored. The release passes through a two-flop synchronizer. The block
+then writes zero to every row of all ten SRAMs in 256 cycles, with fetch
+and BTB ready low and no credits returned, and then returns 16 credits,
+one per cycle. Histories are zero, rings empty, the queue empty, and
+counters and UPDATE_ERROR zero. ``rst_n`` alone leaves the APB registers
+in ``pclk`` as they were. An APB access to a ``clk`` register that waits
+when ``rst_n`` asserts ends with ``apb_pslverr`` once the reset is seen in
+``pclk``.
+
+7.2 presetn
+-----------
+
+``presetn`` alone returns CONTROL to its reset value and drops an APB
+access in progress. The ``clk`` side finishes a handshake in progress on
+its own, and after ``presetn`` the APB side starts no access to a ``clk``
+register until the previous acknowledge has been seen low. The
+prediction state is not affected.
+
+7.3 INVALIDATE
+--------------
+
+A write of 1 to COMMAND.INVALIDATE lets every queue entry already in
+training finish its write slot and then sweeps all ten SRAMs as after
+reset. During the sweep fetch and BTB ready are low, updates still
+resolve and repair, and queue entries wait. Histories and rings are not
+changed.
+
+8. Registers
+============
+
+8.1 Access rules
+----------------
+
+Registers are 32 bits wide and word aligned. Writes need
+``apb_pprot[0]``; a write without it ends with ``apb_pslverr`` and
+changes nothing. Bytes with ``apb_pstrb`` low are not written. An access
+to an address outside the map ends with ``apb_pslverr`` and reads zero.
+Registers in ``pclk`` complete with no wait state. Registers in ``clk``
+are reached through a four-phase request and acknowledge handshake, and
+the access waits with ``apb_pready`` low until the acknowledge arrives.
+While the ``clk`` domain is in reset, an access to a ``clk`` register
+ends at once with ``apb_pslverr``.
+
+8.2 Register map
+----------------
+
+The register map is given below. Counters are 32 bits, count up from
+zero after ``rst_n``, and wrap.
+
+====== ============== ====== ====== =========================================
+Offset Name           Domain Access Function
+====== ============== ====== ====== =========================================
+0x000  CONTROL        pclk   RW     bit 0 ENABLE, reset 1
+0x004  COMMAND        clk    W      bit 0 INVALIDATE, write 1 to sweep; reads 0
+0x008  BARRIER        pclk   RO     reserved, reads zero, writes ignored
+0x00C  STATUS         clk    RW1C   bit 0 SWEEP_BUSY (RO), bit 1 UPDATE_ERROR
+0x010  PREDICTIONS    clk    RO     accepted fetch requests
+0x014  HITS           clk    RO     responses with fetch_rsp_hit
+0x018  MISPREDICTS    clk    RO     resolving updates with upd_mispredict
+0x01C  ALLOCATIONS    clk    RO     store entries installed by training
+0x020  ALLOC_FAILS    clk    RO     failed store allocations
+0x024  DROPPED        clk    RO     updates dropped as free or resolved
+====== ============== ====== ====== =========================================
+
+ENABLE reaches ``clk`` through a two-flop synchronizer. While it reads
+0 in ``clk`` every prediction misses, updates still resolve and repair,
+and queue entries drain without training.
