@@ -221,8 +221,11 @@ Each thread has a ring of 20 checkpoints with a head and a tail. A
 checkpoint is live from its allocation until the head passes it or a
 repair frees it. A live checkpoint is resolved by its update. The head
 advances at most one entry per cycle over resolved entries, which become
-free. ``fetch_req_ready[t]`` is low while all 20 checkpoints of t are
-live or allocated to requests in flight.
+free. At most 18 checkpoints of a thread (CHECKPOINTS minus 2) are live
+or allocated to requests in flight, and ``fetch_req_ready[t]`` is low at
+that count. The two entries behind the head are never reallocated,
+because a repair at the head needs their stored histories for the lagged
+hash of the next two predictions (section 3.2).
 
 4.3 Ready
 ---------
@@ -316,7 +319,7 @@ A read accepted in cycle A without a bank conflict gives
 
 A prediction, btb0 and btb1 meet at the banks in one cycle. Reads of one
 bank and one row share the read. Otherwise the prediction is served
-first, then a BTB port that has already waited, then btb0, then btb1. A
+first, then the BTB port that has waited longer, then btb0, then btb1. A
 port that loses keeps its request and holds ``btbN_req_ready`` low. A
 port that loses twice has one F0 bubble inserted for it, which reaches
 the banks three cycles later. With no table slot in the way, a BTB read
@@ -328,7 +331,7 @@ ports and a prediction every cycle on one bank.
 
 Training and the sweep take the tables through slots. A slot is a cycle
 in which no fetch request is accepted, and it holds the ITT for one cycle
-and all eight banks for one cycle, three cycles apart. Each queue entry
+and all eight banks for one cycle, two cycles later (F1 and F3). Each queue entry
 takes a read slot and a write slot. ``btbN_req_ready`` is low in the
 cycle before a slot reaches the banks, so an accepted BTB read never
 meets a slot. An entry whose ITT set or store set matches an older entry
@@ -392,7 +395,21 @@ Registers in ``pclk`` complete with no wait state. Registers in ``clk``
 are reached through a four-phase request and acknowledge handshake, and
 the access waits with ``apb_pready`` low until the acknowledge arrives.
 While the ``clk`` domain is in reset, an access to a ``clk`` register
-ends at once with ``apb_pslverr``.
+ends at once with ``apb_pslverr``. The ``pclk`` side sees the ``clk``
+reset two to three ``pclk`` edges after it asserts and after it is
+released, so an access to a ``clk`` register in the first three ``pclk``
+cycles after ``rst_n`` rises can still end with ``apb_pslverr``.
+``rst_n`` must be held low for at least four ``pclk`` cycles, because a
+shorter reset can let the ``clk`` side serve a write that APB has already
+ended with ``apb_pslverr``.
+
+An error ends the access in its first access cycle and reads zero.
+``apb_prdata`` is zero in every response but a successful read. Only
+byte 0 of a write is used. A ``clk`` register access waits three to four
+``pclk`` cycles at 850 and 100 MHz, and the first after ``presetn`` two
+more. Writes to counters and to BARRIER are ignored without an error. A
+drop and a write-1-to-clear of UPDATE_ERROR in one cycle leave the bit
+set. An event is counted two ``clk`` edges after its cycle.
 
 8.2 Register map
 ----------------

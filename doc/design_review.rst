@@ -1,0 +1,187 @@
+.. ======================================================================
+.. design_review.rst   review findings and their fixes
+.. ======================================================================
+
+============================
+hortensia-itp design review
+============================
+
+1. Review
+=========
+
+The architecture of hortensia_itp was reviewed before design work by
+reviewers who had no part in it and who were given only the requirements
+and the architecture. Each reviewer hunted one class of failure across
+the whole design (ordinary operation, then limits, errors and mode
+changes, then budgets) and reported only faults shown by a failing case.
+All fifteen findings were fixed in the architecture, and each fix stands
+in the section of the hortensia-itp specification named with it.
+
+The last column of each table names the testbench run (test=NAME) or the
+layout run in runs/ that covers the finding. Results are recorded with
+those runs.
+
+2. Findings
+===========
+
+The findings are listed below. IDs starting with R concern ordinary
+operation, L limits, errors and mode changes, and B budgets.
+
+===  ========  ========================================  ====================================  ======================
+ID   Severity  Failing case                              Fix                                   Covered by
+===  ========  ========================================  ====================================  ======================
+R1   high      A mispredict of thread t is on the port   The redirect boundary is defined at   test=redirect
+               in cycle U and fetch sends its first      the ports. Requests accepted in U or
+               correct-path request in U+1. That         earlier are wrong path,
+               request was killed in the repair cycle    fetch_req_ready[t] is low in U+1,
+               and answered as a plain miss, its         and fetch sends no wrong-path
+               checkpoint was reissued, and a            request after U (specification 4.3).
+               wrong-path request in U+2 escaped the
+               kill and leaked a checkpoint.
+
+R2   high      From a cold table each update allocates.  A pipelined engine in which each      test=training
+               A serial engine spent four to five        slot costs one cycle, with same-set
+               cycles per entry, the queue filled in     entries waiting for the older write
+               about 20 cycles, credits stopped and      slot (specification 2.4).
+               fetch fell to 0.20 to 0.25 predictions
+               per cycle.
+
+R3   high      A write slot and the next read slot in    btbN_req_ready is low in the cycle    test=training
+               adjacent cycles made a BTB read without   before a slot reaches B1
+               a bank conflict wait two cycles (latency  (specification 2.2).
+               5) and fed the rule for ports that lose
+               twice.
+
+R4   medium    A branch two cycles behind its            The hash is lagged by three           test=redirect
+               predecessor hashed without the            predictions, read from checkpoint
+               predecessor's target, but after a         j-3 or bypassed from the history
+               redirect it hashed with it, so one path   register (specification 4.1).
+               trained two entries.
+
+R5   medium    Two queued misses of one PC and history   The read slot compares the            test=training
+               each allocated an ITT way, and F2 later   recomputed tag with all four ways
+               saw two hits. The forced misses of ECO B  again and trains a match
+               make this routine.                        (specification 5).
+
+L1   high      A mispredict for checkpoint 5 repaired    All effects of an update happen in    test=updates
+               in U+1 while an update for wrong-path     U1, one update per cycle in arrival
+               checkpoint 8, registered in the same      order (specification 2.3).
+               cycle, was checked against the old tail.
+               Checkpoints 6 to 8 came back to life and
+               the head stopped for good.
+
+L2   high      With the global enable at 0 each update   While disabled, queue entries drain   test=enable
+               was queued and not trained, credits       without writing and return their
+               stopped and both threads ran out of       credits, and checkpoints still
+               checkpoints.                              resolve (specification 2.4).
+
+L3   high      rst_n was asserted while idle after       Every clock-gate enable is ORed with  test=resets
+               traffic. The checkpoint and counter       its domain's reset (specification
+               gates were closed, so head, tail and      6.1).
+               counters kept their values.
+
+L4   medium    The history registers had no reset, and   Both history registers reset to zero  four-state simulation
+               the four-state simulation gave an         (specification 6.1).                  after reset (make
+               unknown set, tag and fetch_rsp_hit on                                           fourstate)
+               the first request.
+
+L5   medium    With predictions on bank 3 in each cycle  A port that loses twice gets a        test=conflicts
+               and both BTB ports on bank 3, one port    bubble at F0, and the bound is
+               waited six cycles, latency 9, beyond the  derived (specification 2.6).
+               bound then stated.
+
+B1   high      Scan swap, SRAM and shift hold buffers    The outline is fixed at RTL freeze    first full layout
+               and the clock tree add about 1,250 um2    from the cell area of the first       pass, cell area by
+               to 6,500 um2 synthesized, so an outline   routed layout (specification 9.1).    stage (runs/)
+               sized at synthesis lands at 50 to 54%
+               utilization.
+
+B2   medium    A request in cycle k wrote a payload      Port payload registers sit on leaf    test=idle and the idle
+               register whose root-gate enable was       gates on the ungated clock, enabled   power ratio
+               fixed at edge k, so the PC was lost.      by the port valid, and the roots
+               Enabling on ready instead kept the roots  open from the port-stage valid flops
+               open while idle.                          (specification 7).
+
+B3   medium    Flop overhead was budgeted at 50 ps.      The budget is redone to about 915 ps  placed timing at SS
+               SDFH takes 93 to 125 ps from clock to     of logic and wire, and the target     with scan flops,
+               output and 24 to 45 ps of setup at SS,    fold is formed in the bank channels   gates, OCV and
+               OCV on the unshared tree costs about 75   and sent south (specification 9.3     uncertainty (runs/)
+               ps, and the F4 path ran 340 um.           and 10).
+
+B4   medium    With the macro band centred, the south    The band moves north, leaving about   placement density map
+               band reached 51% density at placement     16 um north and 50 um south           of the first placed
+               and 55 to 63% after growth, while the     (specification 9.3).                  run (runs/)
+               north band sat near 8%.
+
+B5   medium    The count gave 31,000 to 40,000 cells at  CHECKPOINTS stays at 20 and the       cell count of the
+               20 checkpoints, and no accepted setting   planned size is corrected from the    first synthesis with
+               of CHECKPOINTS reaches 48,000.            first synthesis, with nothing added   its setting (runs/)
+                                                         (specification 12).
+===  ========  ========================================  ====================================  ======================
+
+3. Lesser points
+================
+
+The reviews also raised the lesser points below.
+
+========================================  ============================================  ======================
+Point                                     Outcome                                       Covered by
+========================================  ============================================  ======================
+With INVALIDATE, a row read before the    The engine finishes its write slots before    test=sweep
+sweep could be written back after it.     the sweep starts (specification 6.2).
+
+Return of owed credits.                   Owed credits are counted and returned one     test=updates,
+                                          pulse per cycle (specification 2.4).          test=training
+
+A stale APB acknowledge after presetn     The APB side starts no request until the      test=resets, test=apb
+could be taken for a new one.             synchronized acknowledge reads low
+                                          (interface specification 7.2).
+
+Reset of the ECO B barrier bits.          presetn alone clears them (specification      testbench of the ECO B
+                                          13.2).                                        revision
+
+The ECO B status flag and older           The flag is set only after older responses    testbench of the ECO B
+responses.                                have left the FIFO (specification 13.2).      revision
+
+An APB read of a clk register while clk   Not guarded in the block. The integration     none, an integration
+is stopped and not in reset waits for     notes require clk to run whenever APB is      rule
+ever.                                     used (integration notes 3.3).
+
+Port valid flops are ungated while their  The clock tree balances both (specification   clock checks of the
+payload registers are gated, which        10.3).                                        routed layout (runs/)
+strains the skew limit for port
+registers.
+
+SRAM hold buffers add about 100 ps to     Counted in the stage estimates                placed timing at SS
+F1, F3 and the write paths.               (specification 10.2).                         (runs/)
+
+SDFH leaks about 10% more than DFFHQN.    Flops stay RVT, and the idle ratio includes   test=idle and the idle
+                                          SDFH leakage (specification 11.2).            power ratio
+========================================  ============================================  ======================
+
+4. Findings after the review
+============================
+
+Working the specification's figures through found the two faults below
+in the reviewed architecture. Both fixes change the interface
+specification, so they went through the same kind of check, a failing
+case worked cycle by cycle.
+
+===  ========  ========================================  ====================================  ======================
+ID   Severity  Failing case                              Fix                                   Covered by
+===  ========  ========================================  ====================================  ======================
+S1   high      With all 20 checkpoints of a thread live  The tail never takes the two entries  test=redirect
+               and a mispredict at the head c, the       behind the head, so at most 18
+               wrong-path tail had already reused        checkpoints of a thread are live
+               entries c-2 and c-1. The next two         (interface specification 4.2,
+               predictions after the repair hashed       specification 4.1).
+               wrong-path histories, so one path gave
+               two sets and tags.
+
+S2   medium    Predictions on bank 3 every cycle, btb1   The port that has waited longer is    test=conflicts
+               accepted in A and btb0 in A+3. btb0 took  served first, so a bubble goes to
+               the bubble placed for btb1 at A+6, and    the port that asked for it first
+               btb1 answered in A+11, beyond the bound   (interface specification 6.2).
+               of nine cycles. Repeated btb0 reads
+               could starve btb1.
+===  ========  ========================================  ====================================  ======================
