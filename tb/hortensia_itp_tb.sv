@@ -1,0 +1,2248 @@
+// ======================================================================
+// hortensia_itp_tb.sv   self-checking testbench of hortensia_itp
+// ======================================================================
+
+module hortensia_itp_tb;
+
+  import itp_model_pkg::*;
+
+  // ======================================================================
+  // Clocks and ports
+  // ======================================================================
+
+  real               period_ns;
+  real               pclk_period_ns;
+
+  logic              clk;
+  logic              rst_n;
+  logic              pclk;
+  logic              presetn;
+  logic              scan_en;
+  logic [8:0]        scan_in;
+  logic [8:0]        scan_out;
+
+  logic              fetch_req_valid;
+  logic [1:0]        fetch_req_ready;
+  logic              fetch_req_thread;
+  logic [47:0]       fetch_req_pc;
+  logic              fetch_rsp_valid;
+  logic              fetch_rsp_ready;
+  logic              fetch_rsp_hit;
+  logic [47:0]       fetch_rsp_target;
+  logic [4:0]        fetch_rsp_ckpt;
+
+  logic [1:0]        btb_req_valid;
+  logic [1:0]        btb_req_ready;
+  logic [1:0][10:0]  btb_req_index;
+  logic [1:0]        btb_rsp_valid;
+  logic [1:0][47:0]  btb_rsp_target;
+
+  logic              upd_valid;
+  logic              upd_thread;
+  logic [4:0]        upd_ckpt;
+  logic              upd_mispredict;
+  logic [47:0]       upd_pc;
+  logic [47:0]       upd_target;
+  logic              upd_credit;
+
+  logic              apb_psel;
+  logic              apb_penable;
+  logic              apb_pwrite;
+  logic [11:0]       apb_paddr;
+  logic [31:0]       apb_pwdata;
+  logic [3:0]        apb_pstrb;
+  logic [2:0]        apb_pprot;
+  logic [31:0]       apb_prdata;
+  logic              apb_pready;
+  logic              apb_pslverr;
+
+  hortensia_itp dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .fetch_req_valid  (fetch_req_valid),
+    .fetch_req_ready  (fetch_req_ready),
+    .fetch_req_thread (fetch_req_thread),
+    .fetch_req_pc     (fetch_req_pc),
+    .fetch_rsp_valid  (fetch_rsp_valid),
+    .fetch_rsp_ready  (fetch_rsp_ready),
+    .fetch_rsp_hit    (fetch_rsp_hit),
+    .fetch_rsp_target (fetch_rsp_target),
+    .fetch_rsp_ckpt   (fetch_rsp_ckpt),
+    .btb0_req_valid   (btb_req_valid[0]),
+    .btb0_req_ready   (btb_req_ready[0]),
+    .btb0_req_index   (btb_req_index[0]),
+    .btb0_rsp_valid   (btb_rsp_valid[0]),
+    .btb0_rsp_target  (btb_rsp_target[0]),
+    .btb1_req_valid   (btb_req_valid[1]),
+    .btb1_req_ready   (btb_req_ready[1]),
+    .btb1_req_index   (btb_req_index[1]),
+    .btb1_rsp_valid   (btb_rsp_valid[1]),
+    .btb1_rsp_target  (btb_rsp_target[1]),
+    .upd_valid        (upd_valid),
+    .upd_thread       (upd_thread),
+    .upd_ckpt         (upd_ckpt),
+    .upd_mispredict   (upd_mispredict),
+    .upd_pc           (upd_pc),
+    .upd_target       (upd_target),
+    .upd_credit       (upd_credit),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_pstrb        (apb_pstrb),
+    .apb_pprot        (apb_pprot),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr)
+  );
+
+  // ======================================================================
+  // Bench state
+  // ======================================================================
+
+  typedef struct {
+    int        order;
+    bit        thread;
+    int        serial;
+    int        epoch;
+    int        position;
+    bit [47:0] pc;
+    bit [47:0] actual;
+    int        accepted;
+    int        lo;
+    int        hi;
+    bit        killed;
+    bit        discard;
+    bit        enable_known;
+    bit        enable_value;
+  } request_t;
+
+  typedef struct {
+    int        order;
+    bit        thread;
+    bit [4:0]  checkpoint;
+    int        position;
+    bit [47:0] pc;
+    bit [47:0] actual;
+    bit        hit;
+    bit [47:0] target;
+    int        due;
+  } branch_t;
+
+  typedef struct {
+    bit        thread;
+    bit [4:0]  checkpoint;
+    bit        from_branch;
+    bit        mispredict;
+    bit [47:0] pc;
+    bit [47:0] target;
+  } update_t;
+
+  typedef struct {
+    bit [10:0] index;
+    int        accepted;
+    int        lo;
+    int        start;
+  } btb_read_t;
+
+  typedef struct {
+    bit [10:0] index;
+    int        start;
+    int        grant;
+  } btb_done_t;
+
+  typedef struct {
+    bit        port;
+    bit [10:0] index;
+    int        start;
+    int        since;
+  } btb_explain_t;
+
+  typedef struct {
+    bit        thread;
+    int        position;
+    bit        hit;
+    bit [47:0] target;
+  } response_log_t;
+
+  itp_model      model;
+  string         test_name;
+  bit [63:0]     random_state;
+  int            errors;
+  int            cycle;
+  bit            started;
+
+  // reset tracking
+  bit            rst_seen;
+  int            rst_first_sample;
+  int            release_cycle;
+  bit            sweep_done;
+  int            credits_after_reset;
+  int            last_credit_cycle;
+  int            last_invalidate_cycle;
+  int            ready_low_run;
+
+  // fetch
+  request_t      fetch_queue[$];
+  int            order_counter;
+  int            fetch_order_of[2][CHECKPOINTS];
+  bit [47:0]     program_pc[2][$];
+  bit [47:0]     saved_pc[2][$];
+  bit [47:0]     saved_target[2][$];
+  bit [47:0]     program_target[2][$];
+  bit            program_loop[2];
+  int            position[2];
+  int            fetch_stop[2];
+  int            fetch_gap[2];
+  int            last_fetch[2];
+  bit            fetch_on;
+  int            fetch_mode;
+  int            fetch_percent;
+  int            rsp_ready_percent;
+  int            mispredict_cycle[2];
+  int            outstanding_before;
+  bit            drive_fetch_valid;
+  bit            drive_fetch_thread;
+  int            drive_fetch_position;
+  bit [1:0]      ready_early;
+  response_log_t response_log[$];
+  bit            log_responses;
+
+  // branch unit
+  branch_t       branches[$];
+  update_t       update_inject[$];
+  bit            update_on;
+  int            update_delay_min;
+  int            update_delay_max;
+  int            update_order;
+  int            update_percent;
+  int            flip_percent;
+  bit            report_correct;
+  bit            drive_in_reset;
+  bit            drive_update_valid;
+  update_t       drive_update;
+  int            drive_update_order;
+  int            drive_update_position;
+  int            repairs_seen;
+  int            kill_offsets[8];
+  int            drops_expected;
+
+  // BTB
+  btb_read_t     btb_queue[2][$];
+  btb_done_t     btb_history[2][$];
+  btb_explain_t  btb_explain[$];
+  bit            btb_on[2];
+  int            btb_percent[2];
+  bit [7:0]      btb_banks[2];
+  bit [7:0]      btb_rows[$];
+  bit [1:0]      btb_ready_early;
+  int            btb_low_cycles_to_explain[2][$];
+  int            btb_ready_unexplained[2];
+  int            last_btb_delay;
+  int            btb_max_latency;
+
+  // predictions at F3, for explaining BTB waits
+  int            f3_cycle[64];
+  bit            f3_filled[64];
+  bit            f3_any[64];
+  int            f3_count[64];
+  bit [10:0]     f3_index[64][4];
+
+  // credit inference history
+  localparam int TRAIN_BOUND = 160;
+  int            done_floor;
+  int            departed_at[16];
+  int            entries_at[16];
+
+  // measurement windows
+  bit            window_on;
+  int            window_cycles;
+  int            window_predictions;
+  int            window_btb_reads;
+  int            window_fetch_latency;
+  int            window_btb_latency;
+  int            window_queued;
+  int            both_low_cycles;
+  int            btb_low_cycles[2];
+  int            window_entries_start;
+
+  // debug trace window
+  int            trace_from;
+  int            trace_to;
+
+  // APB
+  int            apb_waits;
+  bit            apb_error;
+  bit [31:0]     apb_data;
+  bit            control_enable;
+
+  // ======================================================================
+  // Random numbers
+  // ======================================================================
+
+  // A private generator keeps the stimulus identical in every simulator.
+  function automatic bit [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  function automatic bit [47:0] random_pc();
+    bit [31:0] high;
+    bit [31:0] low;
+    high = random32();
+    low  = random32();
+    return {high[15:0], low[31:2], 2'b00};
+  endfunction
+
+  function automatic bit random_bit();
+    bit [31:0] value;
+    value = random32();
+    return value[0];
+  endfunction
+
+  // ======================================================================
+  // Reporting
+  // ======================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // ======================================================================
+  // Clocks
+  // ======================================================================
+
+  initial begin
+    clk = 1'b0;
+    wait (started);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    wait (started);
+    #(period_ns * 0.37);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // ======================================================================
+  // Cycle process
+  // ======================================================================
+
+  // Inputs change 20% into the cycle and outputs are sampled at 80%, so
+  // no simulator sees a race with the clock edge.
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.2);
+      drive_cycle();
+      #(period_ns * 0.6);
+      check_cycle();
+    end
+  end
+
+  // ======================================================================
+  // Drive
+  // ======================================================================
+
+  function automatic bit thread_can_fetch(bit thread);
+    if (program_pc[thread].size() == 0)
+      return 1'b0;
+    if (position[thread] >= fetch_stop[thread])
+      return 1'b0;
+    if (!program_loop[thread] && position[thread] >= program_pc[thread].size())
+      return 1'b0;
+    return cycle - last_fetch[thread] > fetch_gap[thread];
+  endfunction
+
+  function automatic bit [47:0] program_pc_at(bit thread, int where);
+    return program_pc[thread][where % program_pc[thread].size()];
+  endfunction
+
+  function automatic bit [47:0] program_target_at(bit thread, int where);
+    return program_target[thread][where % program_target[thread].size()];
+  endfunction
+
+  task automatic drive_cycle();
+    bit chosen;
+    bit found;
+
+    ready_early     = fetch_req_ready;
+    btb_ready_early = btb_req_ready;
+
+    // fetch request
+    drive_fetch_valid = 1'b0;
+    found             = 1'b0;
+    if (fetch_on && (rst_n || drive_in_reset) && chance(fetch_percent)) begin
+      case (fetch_mode)
+        0:       chosen = cycle[0];
+        1:       chosen = random_bit();
+        2:       chosen = 1'b0;
+        default: chosen = 1'b1;
+      endcase
+      if (thread_can_fetch(chosen) && (ready_early[chosen] || fetch_mode == 1 || !rst_n))
+        found = 1'b1;
+      else if (fetch_mode < 2 && thread_can_fetch(!chosen) && ready_early[!chosen]) begin
+        chosen = !chosen;
+        found  = 1'b1;
+      end
+      if (found) begin
+        drive_fetch_valid    = 1'b1;
+        drive_fetch_thread   = chosen;
+        drive_fetch_position = position[chosen];
+      end
+    end
+    fetch_req_valid  = drive_fetch_valid;
+    fetch_req_thread = drive_fetch_valid ? drive_fetch_thread : random_bit();
+    fetch_req_pc     = drive_fetch_valid ? program_pc_at(drive_fetch_thread, drive_fetch_position) : random_pc();
+    fetch_rsp_ready  = chance(rsp_ready_percent);
+
+    // update
+    drive_update_valid = 1'b0;
+    if (rst_n && model.credits_held > 0)
+      choose_update();
+    if (!rst_n && drive_in_reset) begin
+      drive_update_valid      = 1'b1;
+      drive_update.thread     = random_bit();
+      drive_update.checkpoint = 5'(random32() % CHECKPOINTS);
+      drive_update.mispredict = 1'b1;
+      drive_update.pc         = random_pc();
+      drive_update.target     = random_pc();
+    end
+    upd_valid      = drive_update_valid;
+    upd_thread     = drive_update.thread;
+    upd_ckpt       = drive_update.checkpoint;
+    upd_mispredict = drive_update.mispredict;
+    upd_pc         = drive_update.pc;
+    upd_target     = drive_update.target;
+    if (drive_update_valid && rst_n)
+      model.credit_spent();
+
+    // BTB reads
+    for (int p = 0; p < 2; p++) begin
+      btb_req_valid[p] = 1'b0;
+      if (btb_on[p] && (rst_n || drive_in_reset) && chance(btb_percent[p]))
+        btb_req_valid[p] = 1'b1;
+      btb_req_index[p] = pick_btb_index(p);
+    end
+  endtask
+
+  function automatic bit [10:0] pick_btb_index(int port);
+    bit [2:0]  bank;
+    bit [7:0]  row;
+    bit [31:0] value;
+    do begin
+      value = random32();
+      bank  = value[2:0];
+    end while (!btb_banks[port][bank]);
+    value = random32();
+    if (btb_rows.size() > 0 && chance(80))
+      row = btb_rows[random_range(0, btb_rows.size() - 1)];
+    else
+      row = value[7:0];
+    return {bank, row};
+  endfunction
+
+  // One update a cycle: injected ones first, then a due branch.
+  task automatic choose_update();
+    int pick;
+    int candidates[$];
+
+    drive_update_order    = -1;
+    drive_update_position = -1;
+
+    if (update_inject.size() > 0) begin
+      drive_update = update_inject.pop_front();
+      if (drive_update.from_branch) begin
+        pick = -1;
+        foreach (branches[i])
+          if (pick < 0 && branches[i].thread == drive_update.thread &&
+              branches[i].checkpoint == drive_update.checkpoint)
+            pick = i;
+        if (pick < 0) begin
+          fail($sformatf("bench: no response for thread %0d checkpoint %0d to update",
+                         drive_update.thread, drive_update.checkpoint));
+          return;
+        end
+        drive_update.pc       = branches[pick].pc;
+        drive_update_order    = branches[pick].order;
+        drive_update_position = branches[pick].position;
+        branches.delete(pick);
+      end
+      drive_update_valid = 1'b1;
+      return;
+    end
+
+    if (!update_on || !chance(update_percent))
+      return;
+    foreach (branches[i])
+      if (branches[i].due <= cycle)
+        candidates.push_back(i);
+    if (candidates.size() == 0)
+      return;
+    pick = (update_order == 0) ? candidates[0] : candidates[random_range(0, candidates.size() - 1)];
+
+    drive_update.thread      = branches[pick].thread;
+    drive_update.checkpoint  = branches[pick].checkpoint;
+    drive_update.from_branch = 1'b1;
+    drive_update.pc          = branches[pick].pc;
+    drive_update.target      = branches[pick].actual;
+    drive_update.mispredict  = !(branches[pick].hit && branches[pick].target == branches[pick].actual);
+    if (chance(flip_percent))
+      drive_update.mispredict = 1'b1;
+    if (report_correct)
+      drive_update.mispredict = 1'b0;
+    drive_update_order    = branches[pick].order;
+    drive_update_position = branches[pick].position;
+    branches.delete(pick);
+    drive_update_valid = 1'b1;
+  endtask
+
+  // ======================================================================
+  // Check
+  // ======================================================================
+
+  // Queue entries certainly written: those whose credits have come back
+  // some cycles ago, or those older than a generous bound on training.
+  function automatic int entries_done_by(int lag_cycles);
+    int by_credit;
+    int by_time;
+    by_credit = departed_at[(cycle - lag_cycles) & 15] - 1;
+    by_time   = model.created_by(cycle - ((cycle - last_invalidate_cycle < 800) ? 800 : TRAIN_BOUND));
+    if (by_credit > done_floor)
+      done_floor = by_credit;
+    if (by_time > done_floor)
+      done_floor = by_time;
+    return done_floor;
+  endfunction
+
+  task automatic check_cycle();
+    bit        accept;
+    bit [1:0]  btb_accept;
+    request_t  request;
+    int        done;
+    int        floor;
+
+    // rst_n
+    if (rst_n !== 1'b1) begin
+      check_in_reset();
+      return;
+    end
+    if (rst_seen) begin
+      rst_seen      = 1'b0;
+      release_cycle = cycle;
+      sweep_done    = 1'b0;
+    end
+
+    // ready from registers
+    if (fetch_req_ready !== ready_early)
+      fail($sformatf("fetch_req_ready changed within the cycle (%b then %b)", ready_early, fetch_req_ready));
+    if (btb_req_ready !== btb_ready_early)
+      fail($sformatf("btb ready changed within the cycle (%b then %b)", btb_ready_early, btb_req_ready));
+    if ($isunknown(fetch_req_ready) || $isunknown(btb_req_ready) || $isunknown(fetch_rsp_valid) ||
+        $isunknown(btb_rsp_valid) || $isunknown(upd_credit))
+      fail("unknown control output after reset");
+
+    // synchronizer and sweep after rst_n
+    if (!sweep_done) begin
+      if (cycle - release_cycle < SYNC_CYCLES + SWEEP_CYCLES) begin
+        if (fetch_req_ready != 2'b00 || btb_req_ready != 2'b00)
+          fail($sformatf("ready high %0d cycles after rst_n release, before the sweep ends",
+                         cycle - release_cycle));
+        if (upd_credit)
+          fail("credit returned before the sweep ends");
+      end else if (fetch_req_ready == 2'b11 && btb_req_ready == 2'b11) begin
+        sweep_done = 1'b1;
+      end else if (cycle - release_cycle > SYNC_CYCLES + SWEEP_CYCLES + 24) begin
+        fail("ready still low 24 cycles after the sweep after rst_n");
+        sweep_done = 1'b1;
+      end
+    end
+
+    // the initial credits come one per cycle
+    if (credits_after_reset > 0 && credits_after_reset < CREDITS && !upd_credit)
+      fail($sformatf("initial credits interrupted after %0d", credits_after_reset));
+
+    check_fetch_response();
+
+    // fetch acceptance
+    accept = fetch_req_valid && fetch_req_ready[fetch_req_thread];
+    if (accept)
+      accept_request();
+
+    check_btb();
+    check_credit();
+    if (drive_update_valid)
+      apply_update();
+
+    // per-cycle bookkeeping
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].accepted == cycle - 4)
+        fetch_queue[i].hi = model.entries - 1;
+    departed_at[cycle & 15] = model.entries_departed();
+    done = entries_done_by(8);
+    model.retire(done);
+    floor = done;
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].lo < floor)
+        floor = fetch_queue[i].lo;
+    for (int p = 0; p < 2; p++)
+      foreach (btb_queue[p][i])
+        if (btb_queue[p][i].lo < floor)
+          floor = btb_queue[p][i].lo;
+    model.tables.floor = floor;
+
+    if (f3_cycle[(cycle + 3) & 63] != cycle + 3) begin
+      f3_cycle[(cycle + 3) & 63]  = cycle + 3;
+      f3_filled[(cycle + 3) & 63] = 1'b1;
+      f3_any[(cycle + 3) & 63]    = 1'b0;
+      f3_count[(cycle + 3) & 63]  = 0;
+    end
+
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d: fetch v%b t%0d rdy%b | rsp v%b r%b hit%b ck%0d | btb v%b rdy%b idx %h %h rsp%b | upd v%b t%0d ck%0d m%b | credit%b pend%0d",
+               cycle, fetch_req_valid, fetch_req_thread, fetch_req_ready, fetch_rsp_valid, fetch_rsp_ready,
+               fetch_rsp_hit, fetch_rsp_ckpt, btb_req_valid, btb_req_ready, btb_req_index[0], btb_req_index[1],
+               btb_rsp_valid, upd_valid, upd_thread, upd_ckpt, upd_mispredict, upd_credit, model.pending.size());
+    check_ready_liveness();
+    detect_sweep();
+    measure();
+    outstanding_before = fetch_queue.size();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------------
+
+  task automatic check_in_reset();
+    if (!rst_seen) begin
+      rst_seen         = 1'b1;
+      rst_first_sample = cycle;
+      clear_traffic();
+      model.reset();
+      done_floor = model.entries - 1;
+      for (int i = 0; i < 16; i++)
+        departed_at[i] = model.entries;
+      return;
+    end
+    // the first edge after assertion resets the synchronous flops
+    if (cycle > rst_first_sample) begin
+      if (fetch_req_ready !== 2'b00 || btb_req_ready !== 2'b00)
+        fail($sformatf("ready high while rst_n is asserted (fetch %b, btb %b)", fetch_req_ready, btb_req_ready));
+      if (fetch_rsp_valid !== 1'b0 || btb_rsp_valid !== 2'b00)
+        fail("response valid while rst_n is asserted");
+      if (upd_credit !== 1'b0)
+        fail("upd_credit while rst_n is asserted");
+    end
+  endtask
+
+  task automatic clear_traffic();
+    fetch_queue.delete();
+    branches.delete();
+    update_inject.delete();
+    btb_queue[0].delete();
+    btb_queue[1].delete();
+    btb_explain.delete();
+    for (int t = 0; t < 2; t++) begin
+      position[t]         = 0;
+      mispredict_cycle[t] = -10;
+    end
+    for (int i = 0; i < 64; i++)
+      f3_cycle[i] = -100;
+    credits_after_reset = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Fetch
+  // ----------------------------------------------------------------------
+
+  task automatic accept_request();
+    request_t request;
+    bit       thread;
+
+    thread = fetch_req_thread;
+    if (!model.threads[thread].can_allocate())
+      fail($sformatf("request of thread %0d accepted with all %0d checkpoints live", thread, CHECKPOINTS));
+    if (mispredict_cycle[thread] == cycle - 1)
+      fail($sformatf("request of thread %0d accepted in the cycle after its mispredict", thread));
+    if (!sweep_done)
+      fail("request accepted during the sweep");
+
+    request.order        = order_counter++;
+    request.thread       = thread;
+    request.serial     = model.accept(thread);
+    request.epoch        = model.threads[thread].epoch;
+    request.pc           = fetch_req_pc;
+    request.accepted     = cycle;
+    request.lo           = entries_done_by(8);
+    request.hi           = model.entries - 1;
+    request.killed       = 1'b0;
+    request.discard      = !(drive_fetch_valid && drive_fetch_thread == thread);
+    request.enable_known = !model.enable_changing;
+    request.enable_value = model.enable;
+    request.position     = drive_fetch_position;
+    request.actual       = program_target_at(thread, drive_fetch_position);
+    fetch_queue.push_back(request);
+    fetch_order_of[thread][request.serial % CHECKPOINTS] = request.order;
+
+    if (!request.discard) begin
+      position[thread]   = drive_fetch_position + 1;
+      last_fetch[thread] = cycle;
+    end
+    if (fetch_queue.size() > FIFO_DEPTH)
+      fail($sformatf("%0d responses outstanding, more than the response FIFO holds", fetch_queue.size()));
+    f3_filled[(cycle + 3) & 63] = 1'b0;
+    f3_cycle[(cycle + 3) & 63]  = cycle + 3;
+    if (window_on)
+      window_predictions++;
+  endtask
+
+  task automatic check_fetch_response();
+    request_t  request;
+    outcome_t  outcomes[$];
+    bit        unknown;
+    bit [95:0] lagged_history;
+    bit        expected_valid;
+    bit        matched;
+    bit        may_skip;
+    bit        may_queue;
+    int        slot;
+    branch_t   branch;
+    string     allowed;
+
+    expected_valid = fetch_queue.size() > 0 && cycle >= fetch_queue[0].accepted + FETCH_LATENCY;
+    if (fetch_rsp_valid !== expected_valid) begin
+      if (fetch_queue.size() > 0)
+        fail($sformatf("fetch_rsp_valid %b, expected %b (oldest request accepted in cycle %0d)",
+                       fetch_rsp_valid, expected_valid, fetch_queue[0].accepted));
+      else
+        fail($sformatf("fetch_rsp_valid %b with no request outstanding", fetch_rsp_valid));
+    end
+    if (!(fetch_rsp_valid && fetch_rsp_ready && fetch_queue.size() > 0))
+      return;
+
+    request = fetch_queue.pop_front();
+    slot    = request.serial % CHECKPOINTS;
+
+    if (fetch_rsp_ckpt !== 5'(slot))
+      fail($sformatf("thread %0d response checkpoint %0d, expected %0d", request.thread, fetch_rsp_ckpt, slot));
+    if (!fetch_rsp_hit && fetch_rsp_target !== '0)
+      fail($sformatf("miss with target %h", fetch_rsp_target));
+
+    model.expect_prediction(request.thread, request.serial, request.epoch, request.pc,
+                            request.lo, request.hi, request.enable_value, outcomes, unknown, lagged_history);
+    if (!request.enable_known)
+      outcomes.push_back('{default: '0});
+
+    matched   = 1'b0;
+    may_skip  = 1'b0;
+    may_queue = 1'b0;
+    if (f3_cycle[(request.accepted + 3) & 63] != request.accepted + 3)
+      f3_cycle[(request.accepted + 3) & 63] = -100;
+    f3_any[(request.accepted + 3) & 63]   = request.killed || unknown;
+    f3_count[(request.accepted + 3) & 63] = 0;
+    if (request.killed) begin
+      if (fetch_rsp_hit !== 1'b0)
+        fail($sformatf("killed request of thread %0d (accepted in cycle %0d) responded with a hit",
+                       request.thread, request.accepted));
+      matched = 1'b1;
+    end else if (unknown) begin
+      matched   = 1'b1;
+      may_skip  = fetch_rsp_hit;
+      may_queue = 1'b1;
+    end else begin
+      allowed = "";
+      foreach (outcomes[i]) begin
+        allowed = {allowed, $sformatf(" %0d/%h", outcomes[i].hit, outcomes[i].target)};
+        if (outcomes[i].hit == fetch_rsp_hit && (!outcomes[i].hit || outcomes[i].target == fetch_rsp_target)) begin
+          matched = 1'b1;
+          if (outcomes[i].hit && outcomes[i].confidence == 2'd3 && outcomes[i].hysteresis == 2'd3)
+            may_skip = 1'b1;
+          else
+            may_queue = 1'b1;
+          if (outcomes[i].hit && f3_count[(request.accepted + 3) & 63] < 4) begin
+            f3_index[(request.accepted + 3) & 63][f3_count[(request.accepted + 3) & 63]] = outcomes[i].index;
+            f3_count[(request.accepted + 3) & 63]++;
+          end else if (outcomes[i].hit) begin
+            f3_any[(request.accepted + 3) & 63] = 1'b1;
+          end
+        end
+      end
+      if (!matched)
+        fail($sformatf("thread %0d pc %h accepted in cycle %0d: response %0d/%h, allowed (hit/target)%s",
+                       request.thread, request.pc, request.accepted, fetch_rsp_hit, fetch_rsp_target, allowed));
+    end
+    f3_filled[(request.accepted + 3) & 63] = 1'b1;
+
+    model.respond(request.thread, request.serial, request.epoch, request.killed, fetch_rsp_hit,
+                  fetch_rsp_target, lagged_history, may_skip, may_queue);
+
+    if (window_on && cycle - request.accepted > window_fetch_latency)
+      window_fetch_latency = cycle - request.accepted;
+    if (log_responses && !request.killed && !request.discard)
+      response_log.push_back('{request.thread, request.position, fetch_rsp_hit, fetch_rsp_target});
+
+    // the branch unit resolves every response on the path
+    if (!request.killed && !request.discard) begin
+      branch.order      = request.order;
+      branch.thread     = request.thread;
+      branch.checkpoint = 5'(slot);
+      branch.position   = request.position;
+      branch.pc         = request.pc;
+      branch.actual     = request.actual;
+      branch.hit        = fetch_rsp_hit;
+      branch.target     = fetch_rsp_target;
+      branch.due        = cycle + 1 + random_range(update_delay_min, update_delay_max);
+      branches.push_back(branch);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Updates
+  // ----------------------------------------------------------------------
+
+  task automatic apply_update();
+    update_kind_e kind;
+    int           repaired;
+    bit           thread;
+    int           order;
+
+    thread = drive_update.thread;
+    kind   = model.update(thread, drive_update.checkpoint, drive_update.mispredict,
+                          drive_update.pc, drive_update.target, cycle, repaired);
+    if (window_on && kind == UPDATE_QUEUED)
+      window_queued++;
+    if (drive_update.mispredict)
+      mispredict_cycle[thread] = cycle;
+    if (repaired < 0)
+      return;
+
+    // requests of the thread still before the response FIFO are killed
+    repairs_seen++;
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].thread == thread) begin
+        if (cycle - fetch_queue[i].accepted <= 7)
+          kill_offsets[cycle - fetch_queue[i].accepted]++;
+        if (fetch_queue[i].accepted >= cycle - 3)
+          fetch_queue[i].killed = 1'b1;
+      end
+
+    // everything younger is off the path, and fetch restarts behind it
+    order = fetch_order_of[thread][repaired % CHECKPOINTS];
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].thread == thread && fetch_queue[i].order > order)
+        fetch_queue[i].discard = 1'b1;
+    for (int i = branches.size() - 1; i >= 0; i--)
+      if (branches[i].thread == thread && branches[i].order > order)
+        branches.delete(i);
+    for (int i = update_inject.size() - 1; i >= 0; i--)
+      if (update_inject[i].thread == thread && update_inject[i].from_branch &&
+          fetch_order_of[thread][update_inject[i].checkpoint % CHECKPOINTS] > order)
+        update_inject.delete(i);
+    if (drive_update_position >= 0)
+      position[thread] = drive_update_position + 1;
+  endtask
+
+  task automatic check_credit();
+    if (!upd_credit)
+      return;
+    model.credit_returned();
+    credits_after_reset++;
+    last_credit_cycle = cycle;
+    if (model.credits_held > CREDITS)
+      fail($sformatf("credit returned beyond %0d held by the branch unit", CREDITS));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // BTB reads
+  // ----------------------------------------------------------------------
+
+  task automatic check_btb();
+    btb_read_t    read;
+    btb_done_t    done;
+    btb_explain_t explain;
+    bit [47:0]    targets[$];
+    bit           unknown;
+    bit           matched;
+    int           latency;
+    int           bound;
+
+    for (int p = 0; p < 2; p++) begin
+      if (btb_rsp_valid[p]) begin
+        if (btb_queue[p].size() == 0) begin
+          fail($sformatf("btb%0d_rsp_valid with no read outstanding", p));
+        end else begin
+          read    = btb_queue[p].pop_front();
+          latency = cycle - read.accepted;
+          model.tables.read_store(read.index, read.lo, model.entries - 1, targets, unknown);
+          matched = unknown;
+          foreach (targets[i])
+            if (targets[i] == btb_rsp_target[p])
+              matched = 1'b1;
+          if (!matched)
+            fail($sformatf("btb%0d index %h accepted in cycle %0d: target %h, expected %h",
+                           p, read.index, read.accepted, btb_rsp_target[p], targets[targets.size()-1]));
+          if (latency < BTB_LATENCY)
+            fail($sformatf("btb%0d response after %0d cycles", p, latency));
+          done.index = read.index;
+          done.start = read.start;
+          done.grant = cycle - 2;
+          btb_history[p].push_back(done);
+          if (btb_history[p].size() > 32)
+            void'(btb_history[p].pop_front());
+          if (btb_queue[p].size() > 0 && btb_queue[p][0].start < cycle - 1)
+            btb_queue[p][0].start = cycle - 1;
+          // A read accepted in the cycle its predecessor lost sits behind it
+          // and may meet a table slot, which ready could not foresee.
+          if (done.grant > read.start && read.start == read.accepted + 1) begin
+            explain.port  = p;
+            explain.index = read.index;
+            explain.start = read.start;
+            explain.since = cycle;
+            btb_explain.push_back(explain);
+          end
+          if (done.grant > read.accepted + 1)
+            last_btb_delay = cycle;
+          if (window_on && latency > window_btb_latency)
+            window_btb_latency = latency;
+          if (latency > btb_max_latency)
+            btb_max_latency = latency;
+        end
+      end
+
+      // a read waits at most the stated bound, unless training shares the banks
+      bound = (model.pending.size() == 0 && !model.invalidate_pending) ? BTB_BOUND : BTB_BOUND + 16;
+      if (btb_queue[p].size() > 0 && cycle - btb_queue[p][0].accepted == bound)
+        fail($sformatf("btb%0d read of %h accepted in cycle %0d not answered within %0d cycles",
+                       p, btb_queue[p][0].index, btb_queue[p][0].accepted, bound));
+
+      if (btb_req_valid[p] && btb_req_ready[p]) begin
+        if (!sweep_done)
+          fail($sformatf("btb%0d read accepted during the sweep", p));
+        read.index    = btb_req_index[p];
+        read.accepted = cycle;
+        read.lo       = entries_done_by(8);
+        read.start    = cycle + 1;
+        btb_queue[p].push_back(read);
+        if (window_on)
+          window_btb_reads++;
+      end
+    end
+
+    explain_btb_waits();
+  endtask
+
+  // A read that was not granted in its first B1 cycle must have met the
+  // prediction or the other port on its bank with another row.
+  task automatic explain_btb_waits();
+    btb_explain_t explain;
+    int           slot;
+    bit           explained;
+    bit           waiting;
+    bit [10:0]    other;
+
+    for (int i = btb_explain.size() - 1; i >= 0; i--) begin
+      explain   = btb_explain[i];
+      slot      = explain.start & 63;
+      explained = 1'b0;
+
+      foreach (btb_history[!explain.port][j]) begin
+        other = btb_history[!explain.port][j].index;
+        if (other[10:8] == explain.index[10:8] && other[7:0] != explain.index[7:0] &&
+            btb_history[!explain.port][j].start <= explain.start &&
+            btb_history[!explain.port][j].grant >= explain.start)
+          explained = 1'b1;
+      end
+      foreach (btb_queue[!explain.port][j]) begin
+        other = btb_queue[!explain.port][j].index;
+        if (other[10:8] == explain.index[10:8] && other[7:0] != explain.index[7:0] &&
+            btb_queue[!explain.port][j].start <= explain.start)
+          explained = 1'b1;
+      end
+
+      if (!explained && f3_cycle[slot] == explain.start) begin
+        if (!f3_filled[slot]) begin
+          if (cycle - explain.since < 200)
+            continue;
+        end else begin
+          if (f3_any[slot])
+            explained = 1'b1;
+          for (int k = 0; k < f3_count[slot]; k++)
+            if (f3_index[slot][k][10:8] == explain.index[10:8] && f3_index[slot][k][7:0] != explain.index[7:0])
+              explained = 1'b1;
+        end
+      end
+
+      if (!explained) begin
+        fail($sformatf("btb%0d index %h waited from cycle %0d with no bank conflict",
+                       explain.port, explain.index, explain.start));
+        $display("  prediction at F3: cycle %0d filled %b any %b count %0d first %h; other port:",
+                 f3_cycle[slot], f3_filled[slot], f3_any[slot], f3_count[slot], f3_index[slot][0]);
+        foreach (btb_history[!explain.port][j])
+          if (btb_history[!explain.port][j].grant >= explain.start - 4)
+            $display("    index %h start %0d grant %0d", btb_history[!explain.port][j].index,
+                     btb_history[!explain.port][j].start, btb_history[!explain.port][j].grant);
+      end
+      btb_explain.delete(i);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Ready must be high when no stated reason holds
+  // ----------------------------------------------------------------------
+
+  function automatic bit quiet_tables();
+    return sweep_done && model.pending.size() == 0 && !model.invalidate_pending &&
+           cycle - last_invalidate_cycle > 600 && cycle - release_cycle > SYNC_CYCLES + SWEEP_CYCLES + 24;
+  endfunction
+
+  task automatic check_ready_liveness();
+    bit quiet;
+
+    explain_btb_ready();
+    quiet = quiet_tables();
+    if (!quiet) begin
+      btb_low_cycles_to_explain[0].delete();
+      btb_low_cycles_to_explain[1].delete();
+      return;
+    end
+    for (int p = 0; p < 2; p++)
+      if (!btb_req_ready[p])
+        btb_low_cycles_to_explain[p].push_back(cycle);
+
+    // a BTB bubble takes a fetch cycle
+    if (cycle - last_btb_delay <= 12)
+      return;
+    for (int p = 0; p < 2; p++)
+      foreach (btb_queue[p][i])
+        if (cycle - btb_queue[p][i].accepted > BTB_LATENCY - 1)
+          return;
+
+    for (int t = 0; t < 2; t++)
+      if (!fetch_req_ready[t] && mispredict_cycle[t] != cycle - 1 && outstanding_before <= FIFO_DEPTH - 2 &&
+          model.threads[t].live() <= CHECKPOINTS - 4)
+        fail($sformatf("fetch_req_ready[%0d] low with no stated reason", t));
+  endtask
+
+  // A port holds ready low while a read of its own waits for the bank.
+  // The specification lists no case in which BTB ready must be high, so
+  // other low cycles are only counted.
+  task automatic explain_btb_ready();
+    int  low;
+    bit  explained;
+    for (int p = 0; p < 2; p++)
+      while (btb_low_cycles_to_explain[p].size() > 0 && btb_low_cycles_to_explain[p][0] < cycle - 12) begin
+        low       = btb_low_cycles_to_explain[p].pop_front();
+        explained = 1'b0;
+        foreach (btb_history[p][i])
+          if (btb_history[p][i].start <= low && btb_history[p][i].grant >= low &&
+              btb_history[p][i].grant > btb_history[p][i].start)
+            explained = 1'b1;
+        if (!explained)
+          btb_ready_unexplained[p]++;
+      end
+  endtask
+
+  // An INVALIDATE sweep shows as a long stretch with every ready low.
+  task automatic detect_sweep();
+    if (fetch_req_ready == 2'b00 && btb_req_ready == 2'b00)
+      ready_low_run++;
+    else
+      ready_low_run = 0;
+    if (ready_low_run == 64 && model.invalidate_pending)
+      model.invalidate_swept();
+  endtask
+
+  task automatic measure();
+    if (!window_on)
+      return;
+    window_cycles++;
+    if (fetch_req_ready == 2'b00)
+      both_low_cycles++;
+    for (int p = 0; p < 2; p++)
+      if (!btb_req_ready[p])
+        btb_low_cycles[p]++;
+  endtask
+
+  // ======================================================================
+  // APB
+  // ======================================================================
+
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe, bit [2:0] protection);
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = data;
+    apb_pstrb   = write ? strobe : 4'b0000;
+    apb_pprot   = protection;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    apb_waits   = 0;
+    forever begin
+      #(pclk_period_ns - 2.0);
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready unknown");
+      apb_waits++;
+      if (apb_waits > 200) begin
+        fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+      @(posedge pclk);
+      #1;
+    end
+    apb_data  = apb_prdata;
+    apb_error = apb_pslverr;
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    apb_access(1'b0, address, '0, 4'b0000, 3'b001);
+    if (apb_error)
+      fail($sformatf("APB read of %h ended with pslverr", address));
+    data = apb_data;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    apb_access(1'b1, address, data, 4'b1111, 3'b001);
+    if (apb_error)
+      fail($sformatf("APB write of %h ended with pslverr", address));
+  endtask
+
+  task automatic check_register(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    apb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %0d (%h), expected %0d", name, value, value, expected));
+  endtask
+
+  // counters and STATUS once traffic has settled
+  task automatic check_counters();
+    check_register(REG_PREDICTIONS, model.predictions, "PREDICTIONS");
+    check_register(REG_HITS, model.hits, "HITS");
+    check_register(REG_MISPREDICTS, model.mispredicts, "MISPREDICTS");
+    check_register(REG_DROPPED, model.dropped, "DROPPED");
+    check_register(REG_STATUS, {30'b0, model.update_error, 1'b0}, "STATUS");
+    if (model.counters_exact) begin
+      check_register(REG_ALLOCATIONS, model.allocations, "ALLOCATIONS");
+      check_register(REG_ALLOC_FAILS, model.alloc_fails, "ALLOC_FAILS");
+    end else begin
+      $display("note: ALLOCATIONS and ALLOC_FAILS not checked, training was in flight at an enable change or INVALIDATE");
+    end
+  endtask
+
+  // CONTROL.ENABLE, with the window in which clk may see either value
+  task automatic write_enable(bit value);
+    model.enable_begin_change();
+    apb_write(REG_CONTROL, {31'b0, value});
+    control_enable = value;
+    wait_cycles(6);
+    model.enable_end_change(value);
+  endtask
+
+  // ======================================================================
+  // Test helpers
+  // ======================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic idle_traffic();
+    fetch_on  = 1'b0;
+    btb_on[0] = 1'b0;
+    btb_on[1] = 1'b0;
+  endtask
+
+  task automatic default_knobs();
+    fetch_on          = 1'b0;
+    fetch_mode        = 0;
+    fetch_percent     = 100;
+    fetch_gap         = '{0, 0};
+    fetch_stop        = '{1 << 30, 1 << 30};
+    rsp_ready_percent = 100;
+    update_on         = 1'b1;
+    update_delay_min  = 0;
+    update_delay_max  = 0;
+    update_order      = 0;
+    update_percent    = 100;
+    flip_percent      = 0;
+    report_correct    = 1'b0;
+    drive_in_reset    = 1'b0;
+    btb_on            = '{1'b0, 1'b0};
+    btb_percent       = '{100, 100};
+    btb_banks         = '{8'hFF, 8'hFF};
+    btb_rows.delete();
+  endtask
+
+  // both resets, then the sweep and the initial credits
+  task automatic reset_block();
+    idle_traffic();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(12);
+    presetn        = 1'b1;
+    control_enable = 1'b1;
+    model.enable_end_change(1'b1);
+    wait_cycles(4);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    wait_for_credits(400);
+  endtask
+
+  task automatic wait_for_credits(int limit);
+    int start;
+    start = cycle;
+    while (!(model.credits_held == CREDITS && sweep_done) && cycle - start < limit)
+      @(posedge clk);
+    if (model.credits_held != CREDITS)
+      fail($sformatf("%0d of %0d credits held after %0d cycles", model.credits_held, CREDITS, limit));
+  endtask
+
+  // stop fetch and let every update and training finish
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    idle_traffic();
+    while (cycle - start < limit &&
+           (fetch_queue.size() > 0 || (update_on && branches.size() > 0) || update_inject.size() > 0 ||
+            model.credits_held != CREDITS || model.pending.size() > 0 ||
+            btb_queue[0].size() > 0 || btb_queue[1].size() > 0))
+      @(posedge clk);
+    if (cycle - start >= limit)
+      fail($sformatf("traffic did not drain in %0d cycles (%0d responses, %0d updates, %0d credits held)",
+                     limit, fetch_queue.size(), branches.size(), model.credits_held));
+    wait_cycles(4);
+  endtask
+
+  task automatic clear_program(bit thread);
+    program_pc[thread].delete();
+    program_target[thread].delete();
+    program_loop[thread] = 1'b1;
+    position[thread]     = 0;
+  endtask
+
+  // a loop of branches whose targets fall in the given store sets
+  task automatic make_loop(bit thread, int count, bit [7:0] sets[$]);
+    clear_program(thread);
+    for (int i = 0; i < count; i++) begin
+      program_pc[thread].push_back(random_pc());
+      program_target[thread].push_back(target_in_set(sets[i % sets.size()], {random32(), 8'(random32())}));
+    end
+  endtask
+
+  // straight-line branches whose targets fall in the given store sets
+  task automatic make_line(bit thread, int count, bit [7:0] sets[$]);
+    make_loop(thread, count, sets);
+    program_loop[thread] = 1'b0;
+  endtask
+
+  task automatic start_window();
+    window_on            = 1'b1;
+    window_cycles        = 0;
+    window_predictions   = 0;
+    window_btb_reads     = 0;
+    window_fetch_latency = 0;
+    window_btb_latency   = 0;
+    window_queued        = 0;
+    both_low_cycles      = 0;
+    btb_low_cycles       = '{0, 0};
+    window_entries_start = model.entries;
+  endtask
+
+  // run loops until every prediction of the last stretch was a correct
+  // hit that skipped the queue
+  task automatic warm_loops(int limit);
+    int start;
+    int quiet;
+    start    = cycle;
+    quiet    = 0;
+    fetch_on = 1'b1;
+    while (cycle - start < limit && quiet < 200) begin
+      @(posedge clk);
+      if (model.pending.size() == 0 && !(drive_update_valid && drive_update.mispredict))
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 200)
+      fail($sformatf("loops still training after %0d cycles", limit));
+  endtask
+
+  // train one extra target into each listed store set by a straight line
+  // of branches that all miss
+  task automatic fill_sets(bit thread, bit [7:0] sets[$], int per_set);
+    bit [7:0] list[$];
+    foreach (sets[s])
+      for (int k = 0; k < per_set; k++)
+        list.push_back(sets[s]);
+    make_line(thread, list.size(), list);
+    fetch_stop[thread] = 1 << 30;
+    fetch_mode         = thread ? 3 : 2;
+    fetch_on           = 1'b1;
+    drain(4000);
+  endtask
+
+  // ======================================================================
+  // Tests
+  // ======================================================================
+
+  // ----------------------------------------------------------------------
+  // workload: sustained predictions and BTB reads
+  // ----------------------------------------------------------------------
+
+  // Loop targets sit in banks 0 to 3 of sets 0x11, 0x22, 0x33 and 0x44,
+  // filler targets in banks 4 to 7, and the BTB ports read banks 4 to 7,
+  // so no read meets a prediction.
+  task automatic test_workload();
+    bit [7:0] sets[$] = '{8'h11, 8'h22, 8'h33, 8'h44};
+    real      predictions_per_cycle;
+    real      btb_reads_per_cycle;
+
+    reset_block();
+    default_knobs();
+    make_loop(0, 8, sets);
+    make_loop(1, 8, sets);
+    save_programs();
+    warm_loops(6000);
+    drain(2000);
+
+    // filler targets for the BTB banks
+    fill_sets(1, sets, 4);
+    default_knobs();
+    restore_programs();
+    warm_loops(6000);
+
+    // measured window
+    btb_rows     = sets;
+    btb_banks[0] = 8'h30;
+    btb_banks[1] = 8'hC0;
+    btb_on       = '{1'b1, 1'b1};
+    wait_cycles(20);
+    start_window();
+    wait_cycles(4000);
+    window_on = 1'b0;
+
+    predictions_per_cycle = real'(window_predictions) / real'(window_cycles);
+    btb_reads_per_cycle   = real'(window_btb_reads) / real'(window_cycles);
+    $display("FIGURE predictions_per_cycle %0.3f", predictions_per_cycle);
+    $display("FIGURE btb_reads_per_cycle %0.3f", btb_reads_per_cycle);
+    $display("FIGURE prediction_latency_cycles %0d", window_fetch_latency);
+    $display("FIGURE btb_latency_cycles %0d", window_btb_latency);
+    $display("note: %0d updates entered the queue in the window", window_queued);
+    if (predictions_per_cycle < 1.0)
+      fail("fewer than one prediction per cycle in the workload window");
+    if (btb_reads_per_cycle < 2.0)
+      fail("fewer than two BTB reads per cycle in the workload window");
+    if (window_fetch_latency > 6 || window_btb_latency > 4)
+      fail("latency above the stated limit in the workload window");
+
+    drain(2000);
+    check_counters();
+  endtask
+
+  task automatic restore_programs();
+    for (int t = 0; t < 2; t++) begin
+      clear_program(t);
+      program_pc[t]     = saved_pc[t];
+      program_target[t] = saved_target[t];
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // idle: clocks running with no traffic, then a request
+  // ----------------------------------------------------------------------
+
+  task automatic test_idle();
+    bit [7:0] sets[$] = '{8'h5A, 8'hA5};
+    int       hits_before;
+
+    reset_block();
+    default_knobs();
+    make_loop(0, 4, sets);
+    make_loop(1, 4, sets);
+    save_programs();
+    btb_on = '{1'b1, 1'b1};
+    warm_loops(4000);
+    drain(2000);
+
+    // the idle stretch
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    wait_cycles(5000);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+
+    // one request of a trained context after the long idle
+    hits_before = model.hits;
+    fetch_on      = 1'b1;
+    fetch_mode    = 2;
+    fetch_stop[0] = position[0] + 1;
+    wait_cycles(12);
+    if (model.hits != hits_before + 1)
+      fail("request after the long idle did not hit its trained context");
+    fetch_stop[0] = 1 << 30;
+    btb_on = '{1'b1, 1'b1};
+    fetch_mode = 0;
+    wait_cycles(200);
+    drain(2000);
+    check_counters();
+  endtask
+
+  task automatic save_programs();
+    for (int t = 0; t < 2; t++) begin
+      saved_pc[t]     = program_pc[t];
+      saved_target[t] = program_target[t];
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // redirect: kills at every offset, and the lag independent of spacing
+  // ----------------------------------------------------------------------
+
+  // a path over a few branches, some of whose targets change per visit
+  task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
+    bit [47:0] pcs[$];
+    bit [47:0] first[$];
+    bit [47:0] second[$];
+    int        which;
+    for (int b = 0; b < branch_count; b++) begin
+      pcs.push_back(random_pc());
+      first.push_back(target_in_set(sets[b % sets.size()], {random32(), 8'(random32())}));
+      second.push_back(target_in_set(sets[(b + 1) % sets.size()], {random32(), 8'(random32())}));
+    end
+    clear_program(thread);
+    program_loop[thread] = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      which = random_range(0, branch_count - 1);
+      program_pc[thread].push_back(pcs[which]);
+      program_target[thread].push_back((which < changing && chance(40)) ? second[which] : first[which]);
+    end
+  endtask
+
+  // hit and target of the last full loop iteration, by position in the loop
+  task automatic last_iteration(bit thread, int length, ref bit [48:0] seen[$]);
+    bit found[$];
+    seen.delete();
+    for (int i = 0; i < length; i++) begin
+      seen.push_back('0);
+      found.push_back(1'b0);
+    end
+    for (int i = response_log.size() - 1; i >= 0; i--)
+      if (response_log[i].thread == thread && !found[response_log[i].position % length]) begin
+        seen[response_log[i].position % length]  = {response_log[i].hit, response_log[i].target};
+        found[response_log[i].position % length] = 1'b1;
+      end
+  endtask
+
+  task automatic test_redirect();
+    bit [7:0]  sets[$] = '{8'h01, 8'h02, 8'h03};
+    bit [48:0] reference[$];
+    bit [48:0] replay[$];
+
+    reset_block();
+    default_knobs();
+
+    // thread 0 alone, then interleaved with thread 1
+    make_mixed_path(0, 100000, 6, 2, sets);
+    make_mixed_path(1, 100000, 5, 2, sets);
+    fetch_mode       = 2;
+    update_delay_max = 6;
+    fetch_on         = 1'b1;
+    wait_cycles(1500);
+    fetch_mode = 0;
+    wait_cycles(1000);
+    fetch_mode = 1;
+    fetch_percent = 80;
+    wait_cycles(1000);
+    drain(3000);
+    $display("note: %0d repairs; kill offsets 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", repairs_seen,
+             kill_offsets[0], kill_offsets[1], kill_offsets[2], kill_offsets[3],
+             kill_offsets[4], kill_offsets[5], kill_offsets[6], kill_offsets[7]);
+    for (int offset = 0; offset <= 4; offset++)
+      if (kill_offsets[offset] == 0)
+        fail($sformatf("no request was in flight %0d cycles before a repair", offset));
+
+    // one loop replayed at three spacings and interleavings
+    default_knobs();
+    make_loop(0, 7, sets);
+    make_loop(1, 5, sets);
+    warm_loops(6000);
+    drain(2000);
+    response_log.delete();
+    log_responses = 1'b1;
+
+    fetch_mode = 2;
+    fetch_on   = 1'b1;
+    wait_cycles(300);
+    drain(1000);
+    last_iteration(0, 7, reference);
+
+    fetch_gap[0] = 3;
+    fetch_on     = 1'b1;
+    wait_cycles(600);
+    drain(1000);
+    last_iteration(0, 7, replay);
+    if (replay != reference)
+      fail("loop predicted differently with requests four cycles apart");
+
+    fetch_gap[0]  = 0;
+    fetch_mode    = 1;
+    fetch_percent = 70;
+    fetch_on      = 1'b1;
+    wait_cycles(600);
+    drain(1000);
+    last_iteration(0, 7, replay);
+    if (replay != reference)
+      fail("loop predicted differently when interleaved with thread 1");
+    log_responses = 1'b0;
+    foreach (reference[i])
+      if (!reference[i][48])
+        fail("replayed loop has a branch that never hits");
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // training: slot cost from a cold table, and repeated misses of one context
+  // ----------------------------------------------------------------------
+
+  task automatic test_training();
+    bit [7:0]  sets[$];
+    bit [47:0] pc;
+    bit [47:0] target;
+    int        entries;
+    int        hits_before;
+
+    // a stream where every update trains, with no repairs
+    reset_block();
+    default_knobs();
+    for (int s = 0; s < 64; s++)
+      sets.push_back(8'(random32()));
+    make_line(0, 100000, sets);
+    make_line(1, 100000, sets);
+    report_correct = 1'b1;
+    fetch_percent  = 25;
+    btb_banks      = '{8'h0F, 8'hF0};
+    btb_on         = '{1'b1, 1'b1};
+    start_window();
+    fetch_on = 1'b1;
+    wait_cycles(2500);
+    fetch_on = 1'b0;
+    btb_on   = '{1'b0, 1'b0};
+    drain(3000);
+    window_on = 1'b0;
+    entries   = model.entries - window_entries_start;
+    $display("note: %0d queue entries trained; fetch ready low %0d cycles, btb ready low %0d and %0d cycles",
+             entries, both_low_cycles, btb_low_cycles[0], btb_low_cycles[1]);
+    if (entries < 200)
+      fail("training stream queued too few entries");
+    if (both_low_cycles != 2 * entries)
+      fail($sformatf("fetch lost %0d cycles to %0d table slots", both_low_cycles, 2 * entries));
+    for (int p = 0; p < 2; p++)
+      if (btb_low_cycles[p] != 2 * entries)
+        fail($sformatf("btb%0d lost %0d cycles to %0d table slots", p, btb_low_cycles[p], 2 * entries));
+    check_counters();
+
+    // four misses of one context on each thread, all queued together
+    reset_block();
+    default_knobs();
+    pc     = random_pc();
+    target = target_in_set(8'h77, 40'h12_3456_789A);
+    for (int t = 0; t < 2; t++) begin
+      clear_program(t);
+      program_loop[t] = 1'b0;
+      for (int i = 0; i < 5; i++) begin
+        program_pc[t].push_back(pc);
+        program_target[t].push_back((t == 1 && i == 3) ? target_in_set(8'h78, 40'h55_5555_5555) : target);
+      end
+      fetch_stop[t] = 4;
+    end
+    update_on      = 1'b0;
+    report_correct = 1'b1;
+    fetch_on       = 1'b1;
+    wait_cycles(40);
+    if (branches.size() != 8)
+      fail($sformatf("%0d of 8 responses for the repeated context", branches.size()));
+    update_on = 1'b1;
+    drain(1000);
+    check_counters();
+
+    // the fifth request of thread 0 hashes the same history
+    hits_before   = model.hits;
+    fetch_stop[0] = 5;
+    fetch_mode    = 2;
+    fetch_on      = 1'b1;
+    wait_cycles(20);
+    drain(1000);
+    if (model.hits != hits_before + 1)
+      fail("repeated context did not hit after training");
+
+    // the same with repairs, resolved youngest first
+    reset_block();
+    default_knobs();
+    for (int t = 0; t < 2; t++) begin
+      position[t]   = 0;
+      fetch_stop[t] = 4;
+    end
+    update_on = 1'b0;
+    fetch_on  = 1'b1;
+    wait_cycles(40);
+    fetch_on = 1'b0;
+    for (int t = 0; t < 2; t++)
+      for (int c = 3; c >= 0; c--)
+        update_inject.push_back('{t, 5'(c), 1'b1, 1'b1, pc, target});
+    update_on = 1'b1;
+    drain(1000);
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // updates: freed checkpoints, illegal and out-of-order updates, credits
+  // ----------------------------------------------------------------------
+
+  task automatic test_updates();
+    bit [7:0] sets[$] = '{8'h21, 8'h42, 8'h84};
+    int       drops;
+
+    reset_block();
+    default_knobs();
+
+    // a mispredict frees the checkpoint named by the next update
+    make_line(0, 64, sets);
+    make_line(1, 64, sets);
+    fetch_mode    = 2;
+    fetch_stop[0] = 4;
+    update_on     = 1'b0;
+    fetch_on      = 1'b1;
+    wait_cycles(30);
+    update_inject.push_back('{1'b0, 5'd0, 1'b1, 1'b1, 48'h0, program_target_at(0, 0)});
+    update_inject.push_back('{1'b0, 5'd3, 1'b0, 1'b0, program_pc_at(0, 3), program_target_at(0, 3)});
+    wait_cycles(10);
+    if (model.dropped != 1)
+      fail("bench: update of the freed checkpoint not counted as dropped");
+    check_register(REG_DROPPED, 1, "DROPPED");
+    check_register(REG_STATUS, 32'h2, "STATUS");
+
+    // UPDATE_ERROR clears only on a written 1 in an enabled byte
+    apb_access(1'b1, REG_STATUS, 32'h2, 4'b1110, 3'b001);
+    check_register(REG_STATUS, 32'h2, "STATUS after a write with byte 0 off");
+    apb_write(REG_STATUS, 32'h0);
+    check_register(REG_STATUS, 32'h2, "STATUS after writing 0");
+    apb_write(REG_STATUS, 32'h2);
+    model.update_error = 1'b0;
+    check_register(REG_STATUS, 32'h0, "STATUS after writing 1");
+
+    // illegal updates: free, out of range, already resolved, idle thread
+    update_on = 1'b1;
+    update_inject.push_back('{1'b0, 5'd0, 1'b0, 1'b0, 48'h0, 48'h0});
+    update_inject.push_back('{1'b0, 5'd25, 1'b0, 1'b1, 48'h0, 48'h0});
+    update_inject.push_back('{1'b1, 5'd7, 1'b0, 1'b1, 48'h0, 48'h0});
+    update_inject.push_back('{1'b0, 5'd19, 1'b0, 1'b0, 48'h0, 48'h0});
+    wait_cycles(20);
+    if (model.dropped != 5)
+      fail($sformatf("bench: %0d dropped updates, expected 5", model.dropped));
+    check_counters();
+
+    // out of order, with random delays and the other thread
+    make_mixed_path(0, 100000, 6, 3, sets);
+    make_mixed_path(1, 100000, 6, 3, sets);
+    fetch_stop       = '{1 << 30, 1 << 30};
+    fetch_mode       = 1;
+    fetch_percent    = 90;
+    update_on        = 1'b1;
+    update_order     = 1;
+    update_delay_max = 12;
+    fetch_on         = 1'b1;
+    wait_cycles(2000);
+    drain(3000);
+    check_counters();
+
+    // sixteen queued updates at once fill the queue
+    default_knobs();
+    make_line(0, 64, sets);
+    make_line(1, 64, sets);
+    fetch_stop     = '{8, 8};
+    update_on      = 1'b0;
+    report_correct = 1'b1;
+    fetch_on       = 1'b1;
+    wait_cycles(40);
+    if (branches.size() != 16)
+      fail($sformatf("%0d of 16 responses held for the full queue (live %0d and %0d)", branches.size(),
+                     model.threads[0].live(), model.threads[1].live()));
+    update_on = 1'b1;
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // enable: cleared and set again with fetch running
+  // ----------------------------------------------------------------------
+
+  task automatic test_enable();
+    bit [7:0]  sets[$] = '{8'h0C, 8'hC0, 8'h3C};
+    bit [31:0] value;
+    int        hits_before;
+
+    reset_block();
+    default_knobs();
+    make_loop(0, 6, sets);
+    make_loop(1, 6, sets);
+    btb_rows = sets;
+    btb_on   = '{1'b1, 1'b1};
+    warm_loops(6000);
+
+    // clear with fetch running; every update is a skip, so nothing trains
+    write_enable(1'b0);
+    apb_read(REG_CONTROL, value);
+    if (value[0] !== 1'b0)
+      fail("CONTROL.ENABLE does not read back 0");
+    hits_before = model.hits;
+    wait_cycles(800);
+    if (model.hits != hits_before)
+      fail("hits while the enable is clear");
+    if (model.mispredicts == 0)
+      fail("bench: no mispredicts while the enable is clear");
+
+    // set again once the disabled updates have drained, fetch still running
+    update_on = 1'b0;
+    wait_cycles(60);
+    fetch_on = 1'b1;
+    while (model.pending.size() > 0)
+      @(posedge clk);
+    write_enable(1'b1);
+    update_on = 1'b1;
+    apb_read(REG_CONTROL, value);
+    if (value[0] !== 1'b1)
+      fail("CONTROL.ENABLE does not read back 1");
+    hits_before = model.hits;
+    wait_cycles(800);
+    if (model.hits == hits_before)
+      fail("no hits after the enable is set again");
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // resets: rst_n after traffic, each reset alone in mid-traffic
+  // ----------------------------------------------------------------------
+
+  task automatic assert_rst_n(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.45);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_resets();
+    bit [7:0]  sets[$] = '{8'h99, 8'h66};
+    bit [31:0] value;
+    bit [31:0] predictions;
+
+    // rst_n with the block idle after traffic
+    reset_block();
+    default_knobs();
+    make_loop(0, 5, sets);
+    make_loop(1, 5, sets);
+    save_programs();
+    btb_on = '{1'b1, 1'b1};
+    warm_loops(4000);
+    update_inject.push_back('{1'b1, 5'd30, 1'b0, 1'b0, 48'h0, 48'h0});
+    drain(2000);
+    check_counters();
+    wait_cycles(200);
+    assert_rst_n(10);
+    wait_for_credits(400);
+    check_counters();
+
+    // first requests after reset take checkpoint 0 and miss in swept tables
+    restore_programs();
+    fetch_stop = '{1, 1};
+    fetch_on   = 1'b1;
+    wait_cycles(20);
+    if (model.hits != 0)
+      fail("hit in tables swept by rst_n");
+    drain(500);
+
+    // rst_n alone in mid-traffic, with CONTROL at 0 kept through it
+    default_knobs();
+    restore_programs();
+    btb_on            = '{1'b1, 1'b1};
+    rsp_ready_percent = 80;
+    fetch_mode        = 1;
+    fetch_on          = 1'b1;
+    update_delay_max  = 4;
+    wait_cycles(600);
+    write_enable(1'b0);
+    wait_cycles(100);
+    drive_in_reset = 1'b1;
+    assert_rst_n(20);
+    apb_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001);
+    if (!apb_error && apb_data[1])
+      fail("STATUS.UPDATE_ERROR set right after rst_n");
+    wait_for_credits(400);
+    drive_in_reset = 1'b0;
+    apb_read(REG_CONTROL, value);
+    if (value[0] !== 1'b0)
+      fail("rst_n changed CONTROL");
+    model.enable_end_change(1'b0);
+    wait_cycles(300);
+    if (model.hits != 0)
+      fail("hits while the enable is clear after rst_n");
+    write_enable(1'b1);
+    wait_cycles(1500);
+    if (model.hits == 0)
+      fail("no hits after rst_n and the enable set again");
+
+    // presetn alone in mid-traffic, during a clk register access
+    update_on = 1'b0;
+    wait_cycles(60);
+    while (model.pending.size() > 0)
+      @(posedge clk);
+    write_enable(1'b0);
+    update_on = 1'b1;
+    wait_cycles(300);
+    update_on = 1'b0;
+    wait_cycles(60);
+    while (model.pending.size() > 0)
+      @(posedge clk);
+    presetn_during_access();
+    update_on = 1'b1;
+    wait_cycles(1500);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // presetn cuts a read of a clk register, then a write is tried while
+  // presetn is low, and a read follows in the first cycle after it
+  task automatic presetn_during_access();
+    bit [31:0] value;
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = REG_PREDICTIONS;
+    apb_pprot   = 3'b001;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    model.enable_begin_change();
+    #2;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_CONTROL;
+    apb_pwdata  = 32'h0;
+    apb_pstrb   = 4'b1111;
+    repeat (3) begin
+      @(posedge pclk);
+      #(pclk_period_ns - 2.0);
+      if (apb_pready !== 1'b0)
+        fail("apb_pready high while presetn is asserted");
+    end
+    @(posedge pclk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    presetn     = 1'b1;
+    control_enable = 1'b1;
+    apb_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001);
+    if (apb_error)
+      fail("read of STATUS in the first cycle after presetn ended with pslverr");
+    else if (apb_data !== {30'b0, model.update_error, 1'b0})
+      fail($sformatf("read of STATUS after presetn returned %h, a stale acknowledge", apb_data));
+    wait_cycles(6);
+    model.enable_end_change(1'b1);
+    apb_read(REG_CONTROL, value);
+    if (value !== 32'h1)
+      fail($sformatf("CONTROL reads %h after presetn, expected its reset value 1", value));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // bank conflicts: both ports and the predictions on one bank
+  // ----------------------------------------------------------------------
+
+  task automatic test_conflicts();
+    bit [7:0] sets[$] = '{8'h10, 8'h20, 8'h30, 8'h40};
+    bit [7:0] rows[$];
+
+    reset_block();
+    default_knobs();
+
+    // three fillers per set put the loop targets in bank 3
+    fill_sets(1, sets, 3);
+    default_knobs();
+    make_loop(0, 4, sets);
+    make_loop(1, 4, sets);
+    program_target[1] = program_target[0];
+    warm_loops(6000);
+
+    // both ports on bank 3 with other rows, predictions every cycle
+    for (int r = 0; r < 8; r++)
+      rows.push_back(8'h50 + 8'(r));
+    btb_rows     = rows;
+    btb_banks    = '{8'h08, 8'h08};
+    btb_on       = '{1'b1, 1'b1};
+    btb_max_latency = 0;
+    wait_cycles(2000);
+    $display("note: longest BTB read with both ports and predictions on bank 3: %0d cycles", btb_max_latency);
+    if (btb_max_latency <= BTB_LATENCY)
+      fail("no BTB read waited for a prediction on its bank");
+
+    // shared rows: ports on the prediction rows
+    btb_rows = sets;
+    wait_cycles(800);
+
+    // port against port, without predictions
+    fetch_on = 1'b0;
+    btb_rows = rows;
+    wait_cycles(800);
+    btb_banks = '{8'hFF, 8'hFF};
+    btb_rows.delete();
+    fetch_on = 1'b1;
+    wait_cycles(800);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // APB: registers, access rules and errors
+  // ----------------------------------------------------------------------
+
+  task automatic expect_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                               bit [2:0] protection, bit error, int waits_min, int waits_max, string what);
+    apb_access(write, address, data, strobe, protection);
+    if (apb_error !== error)
+      fail($sformatf("%s: pslverr %b, expected %b", what, apb_error, error));
+    if (apb_waits < waits_min || apb_waits > waits_max)
+      fail($sformatf("%s: %0d wait states, expected %0d to %0d", what, apb_waits, waits_min, waits_max));
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] value;
+    bit        busy_seen;
+    bit [11:0] unmapped[$] = '{12'h028, 12'h02C, 12'h100, 12'h800, 12'hFFC};
+
+    reset_block();
+    default_knobs();
+
+    // pclk registers without wait states
+    expect_access(1'b0, REG_CONTROL, '0, 4'b0000, 3'b001, 1'b0, 0, 0, "read CONTROL");
+    if (apb_data !== 32'h1)
+      fail($sformatf("CONTROL reads %h after reset", apb_data));
+    expect_access(1'b0, REG_CONTROL | 12'h003, '0, 4'b0000, 3'b000, 1'b0, 0, 0, "read CONTROL, bits 1:0 set, pprot 0");
+    if (apb_data !== 32'h1)
+      fail("CONTROL read with address bits 1:0 set");
+    expect_access(1'b1, REG_CONTROL, 32'h0, 4'b1111, 3'b000, 1'b1, 0, 40, "write CONTROL without pprot[0]");
+    check_register(REG_CONTROL, 32'h1, "CONTROL after an unprivileged write");
+    expect_access(1'b1, REG_CONTROL, 32'h0, 4'b1110, 3'b001, 1'b0, 0, 0, "write CONTROL with byte 0 off");
+    check_register(REG_CONTROL, 32'h1, "CONTROL after a write with byte 0 off");
+    model.enable_begin_change();
+    expect_access(1'b1, REG_CONTROL, 32'h0, 4'b0001, 3'b011, 1'b0, 0, 0, "write CONTROL");
+    check_register(REG_CONTROL, 32'h0, "CONTROL after writing 0");
+    expect_access(1'b1, REG_CONTROL, 32'h1, 4'b1111, 3'b111, 1'b0, 0, 0, "write CONTROL");
+    wait_cycles(6);
+    model.enable_end_change(1'b1);
+    check_register(REG_CONTROL, 32'h1, "CONTROL after writing 1");
+
+    // BARRIER reads zero and ignores writes
+    expect_access(1'b0, REG_BARRIER, '0, 4'b0000, 3'b001, 1'b0, 0, 0, "read BARRIER");
+    if (apb_data !== 32'h0)
+      fail("BARRIER does not read zero");
+    expect_access(1'b1, REG_BARRIER, 32'hFFFF_FFFF, 4'b1111, 3'b001, 1'b0, 0, 0, "write BARRIER");
+    check_register(REG_BARRIER, 32'h0, "BARRIER after a write");
+
+    // clk registers wait for the handshake
+    expect_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001, 1'b0, 1, 20, "read STATUS");
+    if (apb_data !== 32'h0)
+      fail($sformatf("STATUS reads %h after reset", apb_data));
+    expect_access(1'b0, REG_COMMAND, '0, 4'b0000, 3'b001, 1'b0, 0, 20, "read COMMAND");
+    if (apb_data !== 32'h0)
+      fail("COMMAND does not read zero");
+    for (bit [11:0] address = REG_PREDICTIONS; address <= REG_DROPPED; address += 4) begin
+      expect_access(1'b0, address, '0, 4'b0000, 3'b001, 1'b0, 1, 20, $sformatf("read counter %h", address));
+      if (apb_data !== 32'h0)
+        fail($sformatf("counter %h reads %h after reset", address, apb_data));
+      apb_access(1'b1, address, 32'h1234_5678, 4'b1111, 3'b001);
+      check_register(address, 32'h0, $sformatf("counter %h after a write", address));
+    end
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      expect_access(1'b0, unmapped[i], '0, 4'b0000, 3'b001, 1'b1, 0, 20, $sformatf("read %h", unmapped[i]));
+      if (apb_data !== 32'h0)
+        fail($sformatf("unmapped %h reads %h", unmapped[i], apb_data));
+      expect_access(1'b1, unmapped[i], 32'hFFFF_FFFF, 4'b1111, 3'b001, 1'b1, 0, 20, $sformatf("write %h", unmapped[i]));
+    end
+
+    // INVALIDATE needs pprot[0] and byte 0
+    expect_access(1'b1, REG_COMMAND, 32'h1, 4'b1111, 3'b000, 1'b1, 0, 20, "INVALIDATE without pprot[0]");
+    expect_access(1'b1, REG_COMMAND, 32'h1, 4'b1110, 3'b001, 1'b0, 0, 20, "INVALIDATE with byte 0 off");
+    wait_cycles(400);
+
+    // SWEEP_BUSY during an INVALIDATE sweep
+    last_invalidate_cycle = cycle;
+    model.invalidate_written();
+    expect_access(1'b1, REG_COMMAND, 32'h1, 4'b0001, 3'b001, 1'b0, 1, 20, "INVALIDATE");
+    model.invalidate_acknowledged();
+    busy_seen = 1'b0;
+    repeat (8) begin
+      apb_read(REG_STATUS, value);
+      busy_seen |= value[0];
+    end
+    if (!busy_seen)
+      fail("STATUS.SWEEP_BUSY never read 1 during the sweep");
+    wait_cycles(300);
+    check_register(REG_STATUS, 32'h0, "STATUS after the sweep");
+
+    // rst_n: an access waiting when it asserts, then accesses during it
+    fork
+      begin
+        @(posedge pclk);
+        #3;
+        rst_n = 1'b0;
+      end
+      expect_access(1'b0, REG_PREDICTIONS, '0, 4'b0000, 3'b001, 1'b1, 1, 8, "read waiting when rst_n asserts");
+    join
+    repeat (4) @(posedge pclk);
+    expect_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001, 1'b1, 0, 0, "read STATUS during rst_n");
+    expect_access(1'b1, REG_COMMAND, 32'h1, 4'b1111, 3'b001, 1'b1, 0, 0, "INVALIDATE during rst_n");
+    expect_access(1'b0, REG_CONTROL, '0, 4'b0000, 3'b001, 1'b0, 0, 0, "read CONTROL during rst_n");
+    if (apb_data !== 32'h1)
+      fail("CONTROL changed by rst_n");
+    @(posedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    wait_for_credits(400);
+    check_counters();
+
+    // traffic with APB reads alongside
+    make_loop(0, 5, '{8'h31, 8'h32});
+    make_loop(1, 5, '{8'h33, 8'h34});
+    btb_on   = '{1'b1, 1'b1};
+    fetch_on = 1'b1;
+    repeat (6) begin
+      apb_read(REG_PREDICTIONS, value);
+      if (value > model.predictions)
+        fail("PREDICTIONS ahead of the accepted requests");
+    end
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // sweep: INVALIDATE with training in flight
+  // ----------------------------------------------------------------------
+
+  task automatic test_sweep();
+    bit [7:0]  sets[$] = '{8'hE1, 8'hE2, 8'hE3};
+    bit [31:0] value;
+    bit        busy_seen;
+    int        low_start;
+
+    reset_block();
+    default_knobs();
+    make_loop(0, 9, sets);
+    make_loop(1, 9, sets);
+    btb_rows = sets;
+    btb_on   = '{1'b1, 1'b1};
+    fetch_on = 1'b1;
+    wait_cycles(300);
+
+    // INVALIDATE while the loops still train
+    if (model.pending.size() == 0)
+      fail("bench: no training in flight at the INVALIDATE");
+    last_invalidate_cycle = cycle;
+    model.invalidate_written();
+    apb_write(REG_COMMAND, 32'h1);
+    model.invalidate_acknowledged();
+    busy_seen = 1'b0;
+    repeat (6) begin
+      apb_read(REG_STATUS, value);
+      busy_seen |= value[0];
+    end
+    if (!busy_seen)
+      fail("STATUS.SWEEP_BUSY never read 1 during the sweep");
+    if (model.invalidate_pending)
+      wait_cycles(300);
+    if (model.invalidate_pending)
+      fail("no sweep seen after INVALIDATE");
+    wait_cycles(2000);
+    drain(3000);
+    check_counters();
+
+    // a write with byte 0 off starts no sweep
+    fetch_on  = 1'b1;
+    low_start = cycle;
+    apb_access(1'b1, REG_COMMAND, 32'h1, 4'b1110, 3'b001);
+    wait_cycles(600);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // random mixed traffic
+  // ----------------------------------------------------------------------
+
+  task automatic test_random();
+    bit [7:0]  sets[$];
+    bit [31:0] value;
+
+    reset_block();
+    default_knobs();
+    for (int s = 0; s < 6; s++)
+      sets.push_back(8'(random32()));
+    make_mixed_path(0, 100000, 12, 6, sets);
+    make_mixed_path(1, 100000, 10, 5, sets);
+    fetch_mode        = 1;
+    fetch_percent     = 85;
+    rsp_ready_percent = 75;
+    update_delay_max  = 10;
+    update_order      = 1;
+    update_percent    = 90;
+    flip_percent      = 2;
+    btb_rows          = sets;
+    btb_percent       = '{60, 60};
+    btb_on            = '{1'b1, 1'b1};
+    fetch_on          = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(700);
+      update_inject.push_back('{random_bit(), 5'(random32()), 1'b0, random_bit(), random_pc(), random_pc()});
+      apb_read(REG_CONTROL, value);
+    end
+    drain(3000);
+    check_counters();
+  endtask
+
+  // ======================================================================
+  // Main
+  // ======================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    pclk_period_ns = 10.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    begin
+      int seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    end
+
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to))
+      trace_to = -1;
+    model           = new();
+    errors          = 0;
+    cycle           = 0;
+    rst_n           = 1'b0;
+    presetn         = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = '0;
+    fetch_req_valid = 1'b0;
+    fetch_req_thread = 1'b0;
+    fetch_req_pc    = '0;
+    fetch_rsp_ready = 1'b0;
+    btb_req_valid   = '0;
+    btb_req_index   = '0;
+    upd_valid       = 1'b0;
+    upd_thread      = 1'b0;
+    upd_ckpt        = '0;
+    upd_mispredict  = 1'b0;
+    upd_pc          = '0;
+    upd_target      = '0;
+    apb_psel        = 1'b0;
+    apb_penable     = 1'b0;
+    apb_pwrite      = 1'b0;
+    apb_paddr       = '0;
+    apb_pwdata      = '0;
+    apb_pstrb       = '0;
+    apb_pprot       = '0;
+    last_invalidate_cycle = -10000;
+    last_btb_delay  = -100;
+    release_cycle   = 0;
+    rst_seen        = 1'b0;
+    control_enable  = 1'b1;
+    clear_traffic();
+    default_knobs();
+    started = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "idle":     test_idle();
+      "redirect": test_redirect();
+      "training": test_training();
+      "updates":  test_updates();
+      "enable":   test_enable();
+      "resets":   test_resets();
+      "conflicts": test_conflicts();
+      "apb":      test_apb();
+      "sweep":    test_sweep();
+      "random":   test_random();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(10);
+    if (btb_ready_unexplained[0] + btb_ready_unexplained[1] > 0)
+      $display("note: BTB ready low with no waiting read of its port in %0d and %0d quiet cycles",
+               btb_ready_unexplained[0], btb_ready_unexplained[1]);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 200;
+    wait (started);
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog after %0d us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+endmodule
