@@ -263,6 +263,10 @@ response FIFO in cycle U+1 are killed. A killed request still responds in
 order, with ``fetch_rsp_hit`` low, and its checkpoint id is not to be
 used.
 
+A checkpoint id of 20 or more is never live, so its update is dropped.
+A dropped mispredict repairs nothing and kills no request, but
+``fetch_req_ready[t]`` is still low in cycle U+1 (section 5.2).
+
 5.2 Redirect boundary
 ---------------------
 
@@ -302,7 +306,8 @@ set S from all eight banks, then writes both back.
    valid, g, I and confidence 0.
 
 While the global enable is clear, queue entries leave without reading or
-writing the tables.
+writing the tables. An entry whose read slot was placed before the
+enable cleared in ``clk`` finishes its write slot.
 
 6. Tables, BTB reads and slots
 ==============================
@@ -325,6 +330,13 @@ port that loses twice has one F0 bubble inserted for it, which reaches
 the banks three cycles later. With no table slot in the way, a BTB read
 therefore completes within nine cycles of its acceptance, even with both
 ports and a prediction every cycle on one bank.
+
+``btbN_req_ready`` is also low in cycle X when the read that the port
+presents to the banks in cycle X is on the bank of the prediction then
+in F3, or on the bank of a read of the other port that goes first in
+cycle X, whether or not the rows match. A second read can still be held
+behind a waiting one after a loss that this rule does not foresee, and
+the port then has one bubble inserted for each of the two reads.
 
 6.3 Table slots
 ---------------
@@ -377,9 +389,12 @@ prediction state is not affected.
 
 A write of 1 to COMMAND.INVALIDATE lets every queue entry already in
 training finish its write slot and then sweeps all ten SRAMs as after
-reset. During the sweep fetch and BTB ready are low, updates still
-resolve and repair, and queue entries wait. Histories and rings are not
-changed.
+reset. The sweep also waits until no prediction is before the response
+FIFO and no accepted BTB read is unanswered. Fetch and BTB ready are low
+from the cycle after the command reaches ``clk`` until the sweep ends.
+During the sweep updates still resolve and repair, queue entries wait,
+and the credits of dropped and settled updates are still returned.
+Histories and rings are not changed.
 
 8. Registers
 ============
