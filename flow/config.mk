@@ -1,0 +1,109 @@
+# ======================================================================
+# config.mk   layout settings of hortensia_itp by stage
+# ======================================================================
+
+export DESIGN                = hortensia_itp
+export PLATFORM_DIR          = $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+export TECH_LEF              = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF                = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEF             = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                               $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# Slow corner (SS, 0.63 V, 100 C). The SRAM views are typical only.
+SS_LIBS = $(foreach vt,RVT LVT SLVT, \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+export LIB_FILES             = $(SS_LIBS) \
+                               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# SLVT is kept for timing repair after the clock tree.
+export DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* SDF*
+export SET_RC_TCL            = $(PLATFORM_DIR)/setRC.tcl
+export FUNC_SDC              = constraints/func.sdc
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Core outline, width by height, in um. Both sides are whole multiples
+# of 0.432 (site and M5 pitch) and 2.16 (row and M4 pitch). The growth
+# from synthesis is 30%, above the plan's 15 to 25%, because registers
+# are 45% of the cells and each gains 0.0729 um2 in the scan swap.
+#
+#   synthesized cells       4,722 um2   24,321 cells, 10,863 registers
+#   scan swap                 792 um2   10,859 flops, +16.8%
+#   placement repair          220 um2   +4.7%, first placement
+#   tree and hold buffers     400 um2   +8.5%, estimate
+#   taps                      132 um2
+#   macros                  8,427 um2   2 x 1,404.5 + 8 x 702.2
+#   final total            14,693 um2
+#   core at 46%            31,941 um2   217.3 x 146.9 um at 1.48 : 1
+export CORE_WIDTH            = 217.296
+export CORE_HEIGHT           = 146.88
+
+# The pins sit in a margin of one 2.16 um step around the core.
+export CORE_MARGIN           = 2.16
+export PLACE_SITE            = asap7sc7p5t
+export MAKE_TRACKS           = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Macro band. Every macro position is snapped to 2.16 um in y and
+# 0.432 um in x from the die origin, so rows and M4 pin tracks line up.
+export ITT_MASTER            = fakeram_256x128
+export ITT_NAME              = itt
+export BANK_MASTER           = fakeram_256x64
+export BANK_NAME             = bank
+export NORTH_BAND            = 16.0
+export CHANNEL_WIDTH         = 22.0
+export GROUP_GAP             = 2.16
+export MACRO_HALO            = 1.08
+
+# Tapcell distance gives a tap within 30 um along both wells.
+export TAP_CELL              = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE          = 25
+export TAP_ROW_MIN           = 14.0
+
+# Pins by edge (glob patterns on port names).
+export PINS_NORTH            = fetch_* btb0_* btb1_*
+export PINS_SOUTH            = upd_*
+export PINS_WEST             = apb_* pclk presetn clk rst_n scan_en scan_in* scan_out*
+export PIN_CLOCK             = clk
+export PIN_CLOCK_SPAN        = 8.0
+export PIN_CORNER_AVOIDANCE  = 10.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+export PDN_TCL               = flow/pdn.tcl
+export PDN_TOP_LAYER         = M7
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+export SCAN_FLOP_MAP         = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_ENABLE           = scan_en
+export SCAN_CLOCKS           = clk clk clk clk clk clk clk clk pclk
+export SCAN_OUT_BUFFER       = BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.45
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,63 @@
+# ======================================================================
+# place.tcl   placement, scan stitching and placed timing
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FLOORPLAN_DB)
+read_constraints
+set_wires
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+check_supplies
+check_constraints
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set reports $::env(STAGE_DIR)
+estimate_parasitics -placement
+
+report_wns -digits 1 > $reports/timing.rpt
+report_tns -digits 1 >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 20 -format summary >> $reports/timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+  > $reports/paths.rpt
+report_design_area >> $reports/timing.rpt
+set summary [open $reports/timing.rpt]
+puts [read $summary]
+close $summary
+
+# Taps have no logic, so the netlist for simulation and equivalence
+# leaves them out. The DEF and the database keep them.
+write_verilog -remove_cells $::env(TAP_CELL) $reports/$::env(DESIGN).v
+write_stage place
+
+# ----------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------
+
+# A global route of the written placement gives the congestion figures.
+# Its routes are not saved.
+global_route -allow_congestion -verbose

@@ -1,0 +1,188 @@
+# ======================================================================
+# route.mk   clock tree, routing, finish, GDS and hand-off views
+# ======================================================================
+
+CTS   := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
+
+.PHONY: cts route final gds views
+
+# ----------------------------------------------------------------------
+# Fast corner
+# ----------------------------------------------------------------------
+
+# FF libraries for hold. The SRAM views are typical only, as in the
+# slow list.
+FF_LIBS = $(foreach vt,RVT LVT SLVT, \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+export FAST_LIB_FILES       = $(FF_LIBS) \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------
+# Clock tree settings
+# ----------------------------------------------------------------------
+
+# Root gates by instance name, as the top-level RTL names them.
+export ROOT_GATES           = u_fetch_gate.* u_btb_gate.* u_update_gate.* \
+                              u_train_gate.* g_ckpt_gate*u_ckpt_gate.*
+export ROOT_GATE_OFFSET     = 3.0
+export ROOT_GATE_CELL       = ICGx4_ASAP7_75t_L
+export LEAF_GATE_CELL       = ICGx2_ASAP7_75t_L
+
+# LVT buffers and gates keep the insertion delay near 300 ps at SS, and
+# with it the OCV share of every hold check between two branches.
+export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_BUFFER_DISTANCE  = 80
+
+# Skew and slew in ps. CTS_TARGET_SLEW is the aim at the register pins
+# and CTS_MAX_SLEW the bound.
+export CTS_MAX_SKEW         = 30
+export CTS_TARGET_SLEW      = 55
+export CTS_MAX_SLEW         = 60
+export CLOCK_WIRE_LAYER     = M5
+export MIN_CLOCK_LAYER      = M4
+
+# Slack kept in hand by every repair, in ps.
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 20
+
+# Hold repair may use the kit's delay cells, which DONT_USE bars along
+# with every other *xp* cell.
+export HOLD_CELLS           = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                              HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Routing settings
+# ----------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. The upper layers carry no pin access and need less.
+export ROUTE_ADJUSTMENTS    = M2-M3:0.20 M4-M7:0.10
+export ROUTE_SEED           = 1
+
+# ----------------------------------------------------------------------
+# Finish and GDS settings
+# ----------------------------------------------------------------------
+
+# Each threshold voltage has its own implant, so each needs its own fill.
+export FILL_CELLS           = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export RC_RULES             = $(PLATFORM_DIR)/rcx_patterns.rules
+
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# ----------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------
+
+# Each stage's stamp also holds the settings above that the stage reads,
+# so a change of one of them redoes that stage and the ones after it,
+# and nothing before.
+STAGE_SETTINGS = FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+CTS_SETTINGS   = $(STAGE_SETTINGS) ROOT_GATES ROOT_GATE_OFFSET ROOT_GATE_CELL LEAF_GATE_CELL \
+                 CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_TARGET_SLEW CTS_MAX_SLEW
+ROUTE_SETTINGS = $(STAGE_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SEED RC_RULES
+FINAL_SETTINGS = $(STAGE_SETTINGS) FILL_CELLS RC_RULES
+VIEW_SETTINGS  = FAST_LIB_FILES FILL_CELLS RC_RULES
+
+settings_of = $(foreach name,$1,$(name)=$($(name)))
+
+$(CTS)/inputs.sha256:   FLOW_SETTINGS += $(call settings_of,$(CTS_SETTINGS))
+$(ROUTE)/inputs.sha256: FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS))
+$(FINAL)/inputs.sha256: FLOW_SETTINGS += $(call settings_of,$(FINAL_SETTINGS))
+$(VIEWS)/inputs.sha256: FLOW_SETTINGS += $(call settings_of,$(VIEW_SETTINGS))
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+CTS_INPUTS := $(PLACE)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+              flow/stage.tcl flow/cts.tcl
+
+$(CTS)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(stamp)
+
+$(CTS)/$(DESIGN).odb $(CTS)/$(DESIGN).def &: $(CTS)/inputs.sha256
+	STAGE_DIR=$(CTS) PLACE_DB=$(PLACE)/$(DESIGN).odb \
+	  $(PNR) -exit flow/cts.tcl 2>&1 | tee $(CTS)/cts.log
+
+cts: $(CTS)/$(DESIGN).odb
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+ROUTE_INPUTS := $(CTS)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+                flow/stage.tcl flow/route.tcl
+
+$(ROUTE)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(ROUTE)/$(DESIGN).odb $(ROUTE)/$(DESIGN).def &: $(ROUTE)/inputs.sha256
+	STAGE_DIR=$(ROUTE) CTS_DB=$(CTS)/$(DESIGN).odb \
+	  $(PNR) -exit flow/route.tcl 2>&1 | tee $(ROUTE)/route.log
+
+route: $(ROUTE)/$(DESIGN).odb
+
+# ----------------------------------------------------------------------
+# Fill, checks and final database
+# ----------------------------------------------------------------------
+
+FINAL_INPUTS := $(ROUTE)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+                flow/stage.tcl flow/finish.tcl
+
+$(FINAL)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(stamp)
+
+$(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v &: $(FINAL)/inputs.sha256
+	STAGE_DIR=$(FINAL) ROUTE_DB=$(ROUTE)/$(DESIGN).odb \
+	  $(PNR) -exit flow/finish.tcl 2>&1 | tee $(FINAL)/finish.log
+
+$(FINAL)/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FINAL) DEF_FILE=$< \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl 2>&1 | tee $(FINAL)/picture.log
+
+final: $(FINAL)/$(DESIGN).odb $(FINAL)/layout.png
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def scripts/gds_merge.py flow/route.mk
+	$(GDS_PYTHON) scripts/gds_merge.py --def $< --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(CELL_GDS) \
+	  --black-box 'fakeram_*' --out $@ 2>&1 | tee $(FINAL)/gds_merge.log
+
+gds: $(FINAL)/$(DESIGN).gds
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# One session for each corner. The slow one also writes the abstract,
+# the netlist and the SDC.
+VIEW_INPUTS := $(FINAL)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+               flow/views.tcl
+
+$(VIEWS)/inputs.sha256: $(VIEW_INPUTS) FORCE
+	$(stamp)
+
+$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN).lef \
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(VIEWS)/inputs.sha256
+	STAGE_DIR=$(VIEWS) FINAL_DB=$(FINAL)/$(DESIGN).odb CORNER=ss \
+	  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/views_ss.log
+
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEWS)/inputs.sha256
+	STAGE_DIR=$(VIEWS) FINAL_DB=$(FINAL)/$(DESIGN).odb CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/views_ff.log
+
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(FINAL)/$(DESIGN).gds
