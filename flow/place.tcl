@@ -24,6 +24,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Repair and legalization
 # ----------------------------------------------------------------------
 
+# Every switching port gets its own buffer, so the outside load and
+# slew never reach the port registers directly.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -44,9 +44,9 @@ utl::teeStringBegin
 global_route -end_incremental -guide_file $reports/$::env(DESIGN).guide -verbose
 set second_route [utl::teeStringEnd]
 
-set usage [open $reports/overflow.rpt w]
-puts $usage "First global route\n$first_route\n\nAfter repair\n$second_route"
-close $usage
+set summary [open $reports/overflow.rpt w]
+puts $summary "First global route\n$first_route\n\nAfter repair\n$second_route"
+close $summary
 
 if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $second_route -> usage horizontal vertical overflow]} {
   utl::error FLW 71 "no total line in the global route's congestion report"

@@ -91,6 +91,31 @@ proc serpentine {instances} {
   return [lmap entry [concat $lower $upper] {lindex $entry 0}]
 }
 
+# Flops behind one clock gate stay together, and the groups follow one
+# another from west to east. A link between two gate branches needs a
+# hold delay, so this keeps such links to one per group.
+proc by_gate {instances} {
+  set groups [dict create]
+  foreach inst $instances {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  set order {}
+  dict for {net members} $groups {
+    set x_sum 0.0
+    foreach member $members {
+      set x_sum [expr {$x_sum + [lindex [$member getLocation] 0]}]
+    }
+    lappend order [list $net [expr {$x_sum / [llength $members]}]]
+  }
+
+  set chain {}
+  foreach entry [lsort -real -index 1 $order] {
+    lappend chain {*}[serpentine [dict get $groups [lindex $entry 0]]]
+  }
+  return $chain
+}
+
 # A clock with several chains has its flops cut into bands of equal
 # count from south to north, one chain each.
 proc split_by_y {instances count} {
@@ -132,7 +157,7 @@ set chains {}
 foreach clock $chain_clocks {
   set members [lindex [dict get $bands $clock] 0]
   dict set bands $clock [lrange [dict get $bands $clock] 1 end]
-  lappend chains [move_first_stage_off_end [serpentine $members] $first_stage]
+  lappend chains [move_first_stage_off_end [by_gate $members] $first_stage]
 }
 
 # ----------------------------------------------------------------------

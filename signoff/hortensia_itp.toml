@@ -90,13 +90,17 @@ driver = "BUFx4_ASAP7_75t_R"
 name   = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
 
+# Scan ports keep 40% of their chain's clock in every mode, as the
+# tester's pins do.
 [[timing.port]]
-name   = "scan_in*"
-driver = "BUFx2_ASAP7_75t_R"
+name      = "scan_in*"
+driver    = "BUFx2_ASAP7_75t_R"
+input_pct = [0, 40]
 
 [[timing.port]]
-name    = "scan_out*"
-load_ff = 2
+name       = "scan_out*"
+load_ff    = 2
+output_pct = [0, 40]
 
 [[timing.port]]
 name       = "*"
