@@ -233,7 +233,8 @@ hash of the next two predictions (section 3.2).
 ``fetch_req_ready`` is low for both threads while ``rst_n`` is asserted,
 during the reset synchronizer's two cycles, during a table sweep, and for
 one cycle for each table slot or BTB bubble (section 6.3). Bit t is also
-low when thread t has no free checkpoint, in the cycle after a
+low when 18 checkpoints of thread t are live or in flight (section 4.2),
+in the cycle after a
 mispredict of thread t on the update port, and when the in-flight
 requests and the responses in the FIFO could fill it. Apart from these
 cases it is high.
