@@ -134,7 +134,14 @@ module itp_history
 
     assign thread_alloc  = alloc & (alloc_thread == 1'(t));
     assign thread_repair = kill[t];
-    assign head_resolved = resolved[t][head[t]];
+
+    // Head codes 20 to 31 are unused and read as unresolved, not past the vector
+    always_comb begin
+      head_resolved = 1'b0;
+      for (int c = 0; c < CHECKPOINTS; c++) begin
+        head_resolved = head_resolved | (resolved[t][c] & (head[t] == CKPT_BITS'(c)));
+      end
+    end
 
     // A checkpoint allocated in the last cycle still carries its old
     // resolved bit until F1 clears it, so the head must not pass it.

@@ -34,6 +34,7 @@ module itp_rsp_fifo
 
   response_t   incoming;
   response_t   entries [STORAGE];
+  response_t   oldest;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [2:0]  stored;
@@ -101,6 +102,16 @@ module itp_rsp_fifo
   // Head register
   // ====================================================================
 
+  // Pointer code 7 is unused and selects zero rather than reading past the array
+  always_comb begin
+    oldest = '0;
+    for (int k = 0; k < STORAGE; k++) begin
+      if (read_pointer == 3'(k)) begin
+        oldest = entries[k];
+      end
+    end
+  end
+
   logic      head_clk;
   response_t head;
 
@@ -115,7 +126,7 @@ module itp_rsp_fifo
     if (reset) begin
       head.hit <= 1'b0;
     end else if (from_storage) begin
-      head <= entries[read_pointer];
+      head <= oldest;
     end else begin
       head <= incoming;
     end

@@ -178,13 +178,17 @@ module itp_train
 
   // Victim: lowest invalid way, else lowest way of least confidence
   logic [1:0] least;
+  logic [1:0] least_confidence;
   logic       any_invalid;
   logic [1:0] invalid_way;
 
+  // The least confidence is carried along and not read back as
+  // ways[least], which the equivalence reference takes as a possible x.
   always_comb begin
-    least       = 2'd0;
-    any_invalid = 1'b0;
-    invalid_way = 2'd0;
+    least            = 2'd0;
+    least_confidence = ways[0].confidence;
+    any_invalid      = 1'b0;
+    invalid_way      = 2'd0;
     for (int w = ITT_WAYS - 1; w >= 0; w--) begin
       if (~ways[w].valid) begin
         any_invalid = 1'b1;
@@ -192,8 +196,9 @@ module itp_train
       end
     end
     for (int w = 1; w < ITT_WAYS; w++) begin
-      if (ways[w].confidence < ways[least].confidence) begin
-        least = 2'(w);
+      if (ways[w].confidence < least_confidence) begin
+        least            = 2'(w);
+        least_confidence = ways[w].confidence;
       end
     end
   end
@@ -303,9 +308,13 @@ module itp_train
     end
   end
 
+  // Each way is written through a constant slice. A part-select at a
+  // variable offset comes out of a flattened netlist as a negative shift,
+  // which Verilator mishandles, so ways 1 to 3 would be written as zero.
   always_comb begin
-    new_row = row_5;
-    new_row[32*entry_way +: 32] = entry;
+    for (int w = 0; w < ITT_WAYS; w++) begin
+      new_row[32*w +: 32] = (entry_way == 2'(w)) ? entry : row_5[32*w +: 32];
+    end
   end
 
   // ====================================================================
