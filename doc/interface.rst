@@ -235,9 +235,12 @@ during the reset synchronizer's two cycles, during a table sweep, and for
 one cycle for each table slot or BTB bubble (section 6.3). Bit t is also
 low when 18 checkpoints of thread t are live or in flight (section 4.2),
 in the cycle after a
-mispredict of thread t on the update port, and when the in-flight
-requests and the responses in the FIFO could fill it. Apart from these
-cases it is high.
+mispredict of thread t on the update port, and when eight requests are
+in flight or waiting in the FIFO, so a ninth is never taken. Apart from
+these cases it is high.
+
+After ``rst_n`` the ring of each thread starts at entry 0, so the first
+request of a thread gets checkpoint 0.
 
 5. Update port behaviour
 ========================
@@ -346,8 +349,10 @@ Training and the sweep take the tables through slots. A slot is a cycle
 in which no fetch request is accepted, and it holds the ITT for one cycle
 and all eight banks for one cycle, two cycles later (F1 and F3). Each queue entry
 takes a read slot and a write slot. ``btbN_req_ready`` is low in the
-cycle before a slot reaches the banks, so an accepted BTB read never
-meets a slot. An entry whose ITT set or store set matches an older entry
+cycle before a slot reaches the banks, so a BTB read that reaches the
+banks in the cycle after its acceptance never meets a slot. A read
+accepted in the cycle in which the port's previous read lost its bank
+waits behind that read, and it can meet slots placed in the meantime. An entry whose ITT set or store set matches an older entry
 still in training waits for that entry's write slot.
 
 6.4 Order of table writes and reads
