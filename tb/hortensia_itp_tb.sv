@@ -10,8 +10,8 @@ module hortensia_itp_tb;
   // Clocks and ports
   // ======================================================================
 
-  real               period_ns;
-  real               pclk_period_ns;
+  real               period_ns      = 1.176;
+  real               pclk_period_ns = 10.0;
 
   logic              clk;
   logic              rst_n;
@@ -176,7 +176,7 @@ module hortensia_itp_tb;
   bit [63:0]     random_state;
   int            errors;
   int            cycle;
-  bit            started;
+  bit            started = 1'b0;
 
   // reset tracking
   bit            rst_seen;
@@ -184,7 +184,6 @@ module hortensia_itp_tb;
   int            release_cycle;
   bit            sweep_done;
   int            credits_after_reset;
-  int            last_credit_cycle;
   int            last_invalidate_cycle;
   int            ready_low_run;
 
@@ -207,6 +206,8 @@ module hortensia_itp_tb;
   int            rsp_ready_percent;
   int            mispredict_cycle[2];
   int            outstanding_before;
+  int            ready_low_reported[2];
+  int            max_outstanding;
   bit            drive_fetch_valid;
   bit            drive_fetch_thread;
   int            drive_fetch_position;
@@ -227,11 +228,9 @@ module hortensia_itp_tb;
   bit            drive_in_reset;
   bit            drive_update_valid;
   update_t       drive_update;
-  int            drive_update_order;
   int            drive_update_position;
   int            repairs_seen;
-  int            kill_offsets[8];
-  int            drops_expected;
+  int            kill_offsets[5];
 
   // BTB
   btb_read_t     btb_queue[2][$];
@@ -258,7 +257,6 @@ module hortensia_itp_tb;
   localparam int TRAIN_BOUND = 160;
   int            done_floor;
   int            departed_at[16];
-  int            entries_at[16];
 
   // measurement windows
   bit            window_on;
@@ -280,7 +278,6 @@ module hortensia_itp_tb;
   int            apb_waits;
   bit            apb_error;
   bit [31:0]     apb_data;
-  bit            control_enable;
 
   // ======================================================================
   // Random numbers
@@ -473,7 +470,6 @@ module hortensia_itp_tb;
     int pick;
     int candidates[$];
 
-    drive_update_order    = -1;
     drive_update_position = -1;
 
     if (update_inject.size() > 0) begin
@@ -490,7 +486,6 @@ module hortensia_itp_tb;
           return;
         end
         drive_update.pc       = branches[pick].pc;
-        drive_update_order    = branches[pick].order;
         drive_update_position = branches[pick].position;
         branches.delete(pick);
       end
@@ -517,7 +512,6 @@ module hortensia_itp_tb;
       drive_update.mispredict = 1'b1;
     if (report_correct)
       drive_update.mispredict = 1'b0;
-    drive_update_order    = branches[pick].order;
     drive_update_position = branches[pick].position;
     branches.delete(pick);
     drive_update_valid = 1'b1;
@@ -543,8 +537,6 @@ module hortensia_itp_tb;
 
   task automatic check_cycle();
     bit        accept;
-    bit [1:0]  btb_accept;
-    request_t  request;
     int        done;
     int        floor;
 
@@ -564,6 +556,8 @@ module hortensia_itp_tb;
       fail($sformatf("fetch_req_ready changed within the cycle (%b then %b)", ready_early, fetch_req_ready));
     if (btb_req_ready !== btb_ready_early)
       fail($sformatf("btb ready changed within the cycle (%b then %b)", btb_ready_early, btb_req_ready));
+    if (scan_out !== '0)
+      fail($sformatf("scan_out %b, expected tied low", scan_out));
     if ($isunknown(fetch_req_ready) || $isunknown(btb_req_ready) || $isunknown(fetch_rsp_valid) ||
         $isunknown(btb_rsp_valid) || $isunknown(upd_credit))
       fail("unknown control output after reset");
@@ -612,7 +606,7 @@ module hortensia_itp_tb;
       if (fetch_queue[i].lo < floor)
         floor = fetch_queue[i].lo;
     for (int p = 0; p < 2; p++)
-      foreach (btb_queue[p][i])
+      for (int i = 0; i < btb_queue[p].size(); i++)
         if (btb_queue[p][i].lo < floor)
           floor = btb_queue[p][i].lo;
     model.tables.floor = floor;
@@ -625,11 +619,14 @@ module hortensia_itp_tb;
     end
 
     if (cycle >= trace_from && cycle <= trace_to)
-      $display("trace %0d: fetch v%b t%0d rdy%b | rsp v%b r%b hit%b ck%0d | btb v%b rdy%b idx %h %h rsp%b | upd v%b t%0d ck%0d m%b | credit%b pend%0d",
+      $display("trace %0d: fetch v%b t%0d ready %b | rsp v%b r%b hit %b ckpt %0d | btb v%b ready %b %h %h rsp %b | upd v%b t%0d ckpt %0d m%b credit %b | entries %0d live %0d %0d outstanding %0d",
                cycle, fetch_req_valid, fetch_req_thread, fetch_req_ready, fetch_rsp_valid, fetch_rsp_ready,
                fetch_rsp_hit, fetch_rsp_ckpt, btb_req_valid, btb_req_ready, btb_req_index[0], btb_req_index[1],
-               btb_rsp_valid, upd_valid, upd_thread, upd_ckpt, upd_mispredict, upd_credit, model.pending.size());
+               btb_rsp_valid, upd_valid, upd_thread, upd_ckpt, upd_mispredict, upd_credit, model.pending.size(),
+               model.threads[0].live(), model.threads[1].live(), outstanding_before);
     check_ready_liveness();
+    model.threads[0].step_head();
+    model.threads[1].step_head();
     detect_sweep();
     measure();
     outstanding_before = fetch_queue.size();
@@ -716,6 +713,8 @@ module hortensia_itp_tb;
     end
     if (fetch_queue.size() > FIFO_DEPTH)
       fail($sformatf("%0d responses outstanding, more than the response FIFO holds", fetch_queue.size()));
+    if (fetch_queue.size() > max_outstanding)
+      max_outstanding = fetch_queue.size();
     f3_filled[(cycle + 3) & 63] = 1'b0;
     f3_cycle[(cycle + 3) & 63]  = cycle + 3;
     if (window_on)
@@ -846,7 +845,7 @@ module hortensia_itp_tb;
     repairs_seen++;
     foreach (fetch_queue[i])
       if (fetch_queue[i].thread == thread) begin
-        if (cycle - fetch_queue[i].accepted <= 7)
+        if (cycle - fetch_queue[i].accepted <= 4)
           kill_offsets[cycle - fetch_queue[i].accepted]++;
         if (fetch_queue[i].accepted >= cycle - 3)
           fetch_queue[i].killed = 1'b1;
@@ -873,7 +872,6 @@ module hortensia_itp_tb;
       return;
     model.credit_returned();
     credits_after_reset++;
-    last_credit_cycle = cycle;
     if (model.credits_held > CREDITS)
       fail($sformatf("credit returned beyond %0d held by the branch unit", CREDITS));
   endtask
@@ -917,8 +915,10 @@ module hortensia_itp_tb;
             void'(btb_history[p].pop_front());
           if (btb_queue[p].size() > 0 && btb_queue[p][0].start < cycle - 1)
             btb_queue[p][0].start = cycle - 1;
+
           // A read accepted in the cycle its predecessor lost sits behind it
-          // and may meet a table slot, which ready could not foresee.
+          // and may meet a table slot that ready could not foresee, so only
+          // reads that reached B1 at once must explain a wait.
           if (done.grant > read.start && read.start == read.accepted + 1) begin
             explain.port  = p;
             explain.index = read.index;
@@ -963,7 +963,6 @@ module hortensia_itp_tb;
     btb_explain_t explain;
     int           slot;
     bit           explained;
-    bit           waiting;
     bit [10:0]    other;
 
     for (int i = btb_explain.size() - 1; i >= 0; i--) begin
@@ -971,21 +970,24 @@ module hortensia_itp_tb;
       slot      = explain.start & 63;
       explained = 1'b0;
 
-      foreach (btb_history[!explain.port][j]) begin
+      for (int j = 0; j < btb_history[!explain.port].size(); j++) begin
         other = btb_history[!explain.port][j].index;
         if (other[10:8] == explain.index[10:8] && other[7:0] != explain.index[7:0] &&
             btb_history[!explain.port][j].start <= explain.start &&
             btb_history[!explain.port][j].grant >= explain.start)
           explained = 1'b1;
       end
-      foreach (btb_queue[!explain.port][j]) begin
+      for (int j = 0; j < btb_queue[!explain.port].size(); j++) begin
         other = btb_queue[!explain.port][j].index;
         if (other[10:8] == explain.index[10:8] && other[7:0] != explain.index[7:0] &&
             btb_queue[!explain.port][j].start <= explain.start)
           explained = 1'b1;
       end
 
-      if (!explained && f3_cycle[slot] == explain.start) begin
+      // a prediction record already overwritten cannot be judged
+      if (f3_cycle[slot] != explain.start)
+        explained = 1'b1;
+      if (!explained) begin
         if (!f3_filled[slot]) begin
           if (cycle - explain.since < 200)
             continue;
@@ -1003,7 +1005,7 @@ module hortensia_itp_tb;
                        explain.port, explain.index, explain.start));
         $display("  prediction at F3: cycle %0d filled %b any %b count %0d first %h; other port:",
                  f3_cycle[slot], f3_filled[slot], f3_any[slot], f3_count[slot], f3_index[slot][0]);
-        foreach (btb_history[!explain.port][j])
+        for (int j = 0; j < btb_history[!explain.port].size(); j++)
           if (btb_history[!explain.port][j].grant >= explain.start - 4)
             $display("    index %h start %0d grant %0d", btb_history[!explain.port][j].index,
                      btb_history[!explain.port][j].start, btb_history[!explain.port][j].grant);
@@ -1039,14 +1041,19 @@ module hortensia_itp_tb;
     if (cycle - last_btb_delay <= 12)
       return;
     for (int p = 0; p < 2; p++)
-      foreach (btb_queue[p][i])
+      for (int i = 0; i < btb_queue[p].size(); i++)
         if (cycle - btb_queue[p][i].accepted > BTB_LATENCY - 1)
           return;
 
+    // one report for each stretch of unexplained low cycles
     for (int t = 0; t < 2; t++)
       if (!fetch_req_ready[t] && mispredict_cycle[t] != cycle - 1 && outstanding_before <= FIFO_DEPTH - 2 &&
-          model.threads[t].live() <= CHECKPOINTS - 4)
-        fail($sformatf("fetch_req_ready[%0d] low with no stated reason", t));
+          model.threads[t].live_slow() <= CHECKPOINTS - 2) begin
+        if (ready_low_reported[t] != cycle - 1)
+          fail($sformatf("fetch_req_ready[%0d] low with no stated reason (%0d checkpoints live, %0d responses outstanding)",
+                         t, model.threads[t].live(), outstanding_before));
+        ready_low_reported[t] = cycle;
+      end
   endtask
 
   // A port holds ready low while a read of its own waits for the bank.
@@ -1059,7 +1066,7 @@ module hortensia_itp_tb;
       while (btb_low_cycles_to_explain[p].size() > 0 && btb_low_cycles_to_explain[p][0] < cycle - 12) begin
         low       = btb_low_cycles_to_explain[p].pop_front();
         explained = 1'b0;
-        foreach (btb_history[p][i])
+        for (int i = 0; i < btb_history[p].size(); i++)
           if (btb_history[p][i].start <= low && btb_history[p][i].grant >= low &&
               btb_history[p][i].grant > btb_history[p][i].start)
             explained = 1'b1;
@@ -1161,17 +1168,25 @@ module hortensia_itp_tb;
       check_register(REG_ALLOCATIONS, model.allocations, "ALLOCATIONS");
       check_register(REG_ALLOC_FAILS, model.alloc_fails, "ALLOC_FAILS");
     end else begin
-      $display("note: ALLOCATIONS and ALLOC_FAILS not checked, training was in flight at an enable change or INVALIDATE");
+      $display("note: ALLOCATIONS and ALLOC_FAILS not checked, as rows trained in an order the bench cannot see");
     end
   endtask
 
-  // CONTROL.ENABLE, with the window in which clk may see either value
+  // CONTROL.ENABLE, with the window in which clk may see either value.
+  // Updates pause until the queue is empty and the change has crossed, so
+  // that no queue entry leaves while the enable is uncertain.
   task automatic write_enable(bit value);
+    bit updates_were_on;
+    updates_were_on = update_on;
+    update_on       = 1'b0;
+    wait_cycles(2);
+    while (model.pending.size() > 0 || update_inject.size() > 0)
+      @(posedge clk);
     model.enable_begin_change();
     apb_write(REG_CONTROL, {31'b0, value});
-    control_enable = value;
     wait_cycles(6);
     model.enable_end_change(value);
+    update_on = updates_were_on;
   endtask
 
   // ======================================================================
@@ -1218,7 +1233,6 @@ module hortensia_itp_tb;
     presetn = 1'b0;
     wait_cycles(12);
     presetn        = 1'b1;
-    control_enable = 1'b1;
     model.enable_end_change(1'b1);
     wait_cycles(4);
     #(period_ns * 0.1);
@@ -1273,6 +1287,21 @@ module hortensia_itp_tb;
     program_loop[thread] = 1'b0;
   endtask
 
+  task automatic save_programs();
+    for (int t = 0; t < 2; t++) begin
+      saved_pc[t]     = program_pc[t];
+      saved_target[t] = program_target[t];
+    end
+  endtask
+
+  task automatic restore_programs();
+    for (int t = 0; t < 2; t++) begin
+      clear_program(t);
+      program_pc[t]     = saved_pc[t];
+      program_target[t] = saved_target[t];
+    end
+  endtask
+
   task automatic start_window();
     window_on            = 1'b1;
     window_cycles        = 0;
@@ -1316,7 +1345,62 @@ module hortensia_itp_tb;
     fetch_stop[thread] = 1 << 30;
     fetch_mode         = thread ? 3 : 2;
     fetch_on           = 1'b1;
+    for (int wait_count = 0; wait_count < 4000 && position[thread] < list.size(); wait_count++)
+      @(posedge clk);
     drain(4000);
+  endtask
+
+  // Every variable is set here, because gate-level runs start the bench
+  // from random values.
+  task automatic init_bench_state();
+    errors                = 0;
+    cycle                 = 0;
+    rst_seen              = 1'b0;
+    rst_first_sample      = 0;
+    release_cycle         = 0;
+    sweep_done            = 1'b0;
+    last_invalidate_cycle = -10000;
+    ready_low_run         = 0;
+    order_counter         = 0;
+    outstanding_before    = 0;
+    max_outstanding       = 0;
+    ready_low_reported    = '{-10, -10};
+    last_fetch            = '{-10, -10};
+    log_responses         = 1'b0;
+    drive_fetch_valid     = 1'b0;
+    drive_fetch_thread    = 1'b0;
+    drive_fetch_position  = 0;
+    drive_update_valid    = 1'b0;
+    drive_update          = '{default: '0};
+    drive_update_position = -1;
+    repairs_seen          = 0;
+    kill_offsets          = '{default: 0};
+    btb_ready_unexplained = '{0, 0};
+    last_btb_delay        = -100;
+    btb_max_latency       = 0;
+    done_floor            = -1;
+    departed_at           = '{default: 0};
+    window_on             = 1'b0;
+    window_cycles         = 0;
+    window_predictions    = 0;
+    window_btb_reads      = 0;
+    window_fetch_latency  = 0;
+    window_btb_latency    = 0;
+    window_queued         = 0;
+    both_low_cycles       = 0;
+    btb_low_cycles        = '{0, 0};
+    window_entries_start  = 0;
+    apb_waits             = 0;
+    apb_error             = 1'b0;
+    apb_data              = '0;
+    for (int t = 0; t < 2; t++)
+      for (int c = 0; c < CHECKPOINTS; c++)
+        fetch_order_of[t][c] = 0;
+    for (int i = 0; i < 64; i++) begin
+      f3_filled[i] = 1'b0;
+      f3_any[i]    = 1'b0;
+      f3_count[i]  = 0;
+    end
   endtask
 
   // ======================================================================
@@ -1327,9 +1411,11 @@ module hortensia_itp_tb;
   // workload: sustained predictions and BTB reads
   // ----------------------------------------------------------------------
 
-  // Loop targets sit in banks 0 to 3 of sets 0x11, 0x22, 0x33 and 0x44,
-  // filler targets in banks 4 to 7, and the BTB ports read banks 4 to 7,
-  // so no read meets a prediction.
+  // The four figures are measured over 4,000 cycles with a prediction and
+  // two BTB reads accepted every cycle and every update a skip. Loop
+  // targets sit in banks 0 to 3 of sets 0x11 to 0x44 and filler targets in
+  // banks 4 to 7, which the BTB ports read, so no read meets a prediction.
+  // Training, redirects and bank conflicts are left to other runs.
   task automatic test_workload();
     bit [7:0] sets[$] = '{8'h11, 8'h22, 8'h33, 8'h44};
     real      predictions_per_cycle;
@@ -1356,6 +1442,7 @@ module hortensia_itp_tb;
     btb_on       = '{1'b1, 1'b1};
     wait_cycles(20);
     start_window();
+    $display("FIGURE workload_start_ns %0d", int'($realtime));
     wait_cycles(4000);
     window_on = 1'b0;
 
@@ -1365,6 +1452,7 @@ module hortensia_itp_tb;
     $display("FIGURE btb_reads_per_cycle %0.3f", btb_reads_per_cycle);
     $display("FIGURE prediction_latency_cycles %0d", window_fetch_latency);
     $display("FIGURE btb_latency_cycles %0d", window_btb_latency);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
     $display("note: %0d updates entered the queue in the window", window_queued);
     if (predictions_per_cycle < 1.0)
       fail("fewer than one prediction per cycle in the workload window");
@@ -1377,17 +1465,13 @@ module hortensia_itp_tb;
     check_counters();
   endtask
 
-  task automatic restore_programs();
-    for (int t = 0; t < 2; t++) begin
-      clear_program(t);
-      program_pc[t]     = saved_pc[t];
-      program_target[t] = saved_target[t];
-    end
-  endtask
-
   // ----------------------------------------------------------------------
   // idle: clocks running with no traffic, then a request
   // ----------------------------------------------------------------------
+
+  // After 5,000 cycles without fetch, BTB, update or APB traffic, a request
+  // of a trained context must hit (review finding B2). The idle power
+  // itself is judged from this run's activity, not here.
 
   task automatic test_idle();
     bit [7:0] sets[$] = '{8'h5A, 8'hA5};
@@ -1423,16 +1507,15 @@ module hortensia_itp_tb;
     check_counters();
   endtask
 
-  task automatic save_programs();
-    for (int t = 0; t < 2; t++) begin
-      saved_pc[t]     = program_pc[t];
-      saved_target[t] = program_target[t];
-    end
-  endtask
-
   // ----------------------------------------------------------------------
   // redirect: kills at every offset, and the lag independent of spacing
   // ----------------------------------------------------------------------
+
+  // Mispredicts arrive 0 to 4 cycles after requests of their thread were
+  // accepted, and every offset must occur; kills, checkpoint ids and the
+  // repaired history are checked through the model (R1). A trained loop is
+  // then replayed with requests one and four cycles apart and interleaved
+  // with thread 1, and each loop position must predict the same (R4).
 
   // a path over a few branches, some of whose targets change per visit
   task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
@@ -1490,9 +1573,8 @@ module hortensia_itp_tb;
     fetch_percent = 80;
     wait_cycles(1000);
     drain(3000);
-    $display("note: %0d repairs; kill offsets 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", repairs_seen,
-             kill_offsets[0], kill_offsets[1], kill_offsets[2], kill_offsets[3],
-             kill_offsets[4], kill_offsets[5], kill_offsets[6], kill_offsets[7]);
+    $display("note: %0d repairs; requests in flight 0 to 4 cycles before them: %0d %0d %0d %0d %0d", repairs_seen,
+             kill_offsets[0], kill_offsets[1], kill_offsets[2], kill_offsets[3], kill_offsets[4]);
     for (int offset = 0; offset <= 4; offset++)
       if (kill_offsets[offset] == 0)
         fail($sformatf("no request was in flight %0d cycles before a repair", offset));
@@ -1539,6 +1621,15 @@ module hortensia_itp_tb;
   // ----------------------------------------------------------------------
   // training: slot cost from a cold table, and repeated misses of one context
   // ----------------------------------------------------------------------
+
+  // From a cold table every update trains and none repairs. Cycles with
+  // both fetch ready bits low, and with each BTB ready low, must equal two
+  // per trained entry (R2), and reads without a bank conflict take three
+  // cycles (R3). Eight misses of one context are then queued together,
+  // without repair and again with repairs youngest first, and predictions
+  // and ALLOCATIONS show any duplicated tag (R5). Twelve targets of one
+  // store set and seven tags of one ITT set cover allocation failures and
+  // replacement.
 
   task automatic test_training();
     bit [7:0]  sets[$];
@@ -1628,18 +1719,60 @@ module hortensia_itp_tb;
     update_on = 1'b1;
     drain(1000);
     check_counters();
+
+    // twelve targets of one store set: allocation failures and replacement
+    reset_block();
+    default_knobs();
+    make_loop(0, 12, '{8'h5C});
+    make_loop(1, 5, '{8'h5C});
+    fetch_gap = '{40, 40};
+    fetch_on  = 1'b1;
+    wait_cycles(5000);
+    drain(2000);
+    if (model.alloc_fails == 0)
+      fail("bench: no store allocation failed");
+    check_counters();
+
+    // seven tags in one ITT set while the lagged history stays zero
+    reset_block();
+    default_knobs();
+    clear_program(0);
+    program_loop[0] = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      pc        = random_pc();
+      pc[19:11] = pc[10:2] ^ 9'h0AB;
+      program_pc[0].push_back(pc);
+      program_target[0].push_back(target_in_set(8'(i), {random32(), 8'(random32())}));
+    end
+    for (int i = 0; i < 14; i++) begin
+      program_pc[0].push_back(program_pc[0][i % 7]);
+      program_target[0].push_back(program_target[0][i % 7]);
+    end
+    report_correct = 1'b1;
+    fetch_mode     = 2;
+    fetch_gap[0]   = 6;
+    fetch_on       = 1'b1;
+    wait_cycles(400);
+    drain(1000);
+    check_counters();
   endtask
 
   // ----------------------------------------------------------------------
   // updates: freed checkpoints, illegal and out-of-order updates, credits
   // ----------------------------------------------------------------------
 
+  // An update naming a checkpoint freed by the mispredict one cycle before
+  // must be dropped with UPDATE_ERROR set (L1). Then illegal updates,
+  // random-order updates with random delays, a full response FIFO, sixteen
+  // queued updates at once, and the checkpoints a thread takes without any
+  // update. The queue's own depth is not visible and is not checked.
+
   task automatic test_updates();
     bit [7:0] sets[$] = '{8'h21, 8'h42, 8'h84};
-    int       drops;
 
     reset_block();
     default_knobs();
+
 
     // a mispredict frees the checkpoint named by the next update
     make_line(0, 64, sets);
@@ -1688,6 +1821,16 @@ module hortensia_itp_tb;
     update_delay_max = 12;
     fetch_on         = 1'b1;
     wait_cycles(2000);
+
+    // responses held back until the FIFO is full
+    max_outstanding   = 0;
+    rsp_ready_percent = 0;
+    wait_cycles(60);
+    rsp_ready_percent = 100;
+    $display("note: %0d responses outstanding with fetch_rsp_ready held low", max_outstanding);
+    if (max_outstanding < FIFO_DEPTH - 1)
+      fail($sformatf("only %0d responses outstanding with fetch_rsp_ready held low", max_outstanding));
+    wait_cycles(500);
     drain(3000);
     check_counters();
 
@@ -1706,11 +1849,29 @@ module hortensia_itp_tb;
     update_on = 1'b1;
     drain(2000);
     check_counters();
+
+    // with no update a thread takes exactly one request per checkpoint
+    default_knobs();
+    make_line(0, 64, sets);
+    fetch_mode = 2;
+    update_on  = 1'b0;
+    fetch_on   = 1'b1;
+    wait_cycles(60);
+    if (branches.size() != CHECKPOINTS)
+      fail($sformatf("thread 0 took %0d requests with no update, expected %0d", branches.size(), CHECKPOINTS));
+    fetch_on  = 1'b0;
+    update_on = 1'b1;
+    drain(1000);
+    check_counters();
   endtask
 
   // ----------------------------------------------------------------------
   // enable: cleared and set again with fetch running
   // ----------------------------------------------------------------------
+
+  // While ENABLE is clear every prediction must miss, updates still repair
+  // and their credits return; afterwards the trained loops hit again (L2).
+  // Predictions accepted while the change crosses may see either value.
 
   task automatic test_enable();
     bit [7:0]  sets[$] = '{8'h0C, 8'hC0, 8'h3C};
@@ -1737,14 +1898,8 @@ module hortensia_itp_tb;
     if (model.mispredicts == 0)
       fail("bench: no mispredicts while the enable is clear");
 
-    // set again once the disabled updates have drained, fetch still running
-    update_on = 1'b0;
-    wait_cycles(60);
-    fetch_on = 1'b1;
-    while (model.pending.size() > 0)
-      @(posedge clk);
+    // set again, fetch still running
     write_enable(1'b1);
-    update_on = 1'b1;
     apb_read(REG_CONTROL, value);
     if (value[0] !== 1'b1)
       fail("CONTROL.ENABLE does not read back 1");
@@ -1760,6 +1915,13 @@ module hortensia_itp_tb;
   // resets: rst_n after traffic, each reset alone in mid-traffic
   // ----------------------------------------------------------------------
 
+  // rst_n after traffic must leave counters, STATUS and rings empty (L3).
+  // rst_n alone in mid-traffic, with inputs driven through it, must keep
+  // CONTROL, and presetn alone must cut an APB access, accept nothing,
+  // return CONTROL to 1 and leave predictions running. The first access
+  // after each reset is checked, and the data of the first read after
+  // presetn shows whether a stale acknowledge was taken.
+
   task automatic assert_rst_n(int cycles);
     @(posedge clk);
     #(period_ns * 0.45);
@@ -1772,7 +1934,6 @@ module hortensia_itp_tb;
   task automatic test_resets();
     bit [7:0]  sets[$] = '{8'h99, 8'h66};
     bit [31:0] value;
-    bit [31:0] predictions;
 
     // rst_n with the block idle after traffic
     reset_block();
@@ -1830,12 +1991,7 @@ module hortensia_itp_tb;
       fail("no hits after rst_n and the enable set again");
 
     // presetn alone in mid-traffic, during a clk register access
-    update_on = 1'b0;
-    wait_cycles(60);
-    while (model.pending.size() > 0)
-      @(posedge clk);
     write_enable(1'b0);
-    update_on = 1'b1;
     wait_cycles(300);
     update_on = 1'b0;
     wait_cycles(60);
@@ -1883,7 +2039,6 @@ module hortensia_itp_tb;
     apb_penable = 1'b0;
     apb_pwrite  = 1'b0;
     presetn     = 1'b1;
-    control_enable = 1'b1;
     apb_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001);
     if (apb_error)
       fail("read of STATUS in the first cycle after presetn ended with pslverr");
@@ -1899,6 +2054,11 @@ module hortensia_itp_tb;
   // ----------------------------------------------------------------------
   // bank conflicts: both ports and the predictions on one bank
   // ----------------------------------------------------------------------
+
+  // Predictions hit bank 3 every cycle while both ports read bank 3, in and
+  // out of step, then shared rows, then port against port. Every read must
+  // answer within nine cycles (L5) and any wait must have a conflict
+  // behind it. The priority order among competitors is not checked.
 
   task automatic test_conflicts();
     bit [7:0] sets[$] = '{8'h10, 8'h20, 8'h30, 8'h40};
@@ -1923,6 +2083,13 @@ module hortensia_itp_tb;
     btb_on       = '{1'b1, 1'b1};
     btb_max_latency = 0;
     wait_cycles(2000);
+
+    // ports out of step, so one port waits while the other starts
+    btb_percent = '{50, 100};
+    wait_cycles(2000);
+    btb_percent = '{100, 60};
+    wait_cycles(2000);
+    btb_percent = '{100, 100};
     $display("note: longest BTB read with both ports and predictions on bank 3: %0d cycles", btb_max_latency);
     if (btb_max_latency <= BTB_LATENCY)
       fail("no BTB read waited for a prediction on its bank");
@@ -1935,10 +2102,11 @@ module hortensia_itp_tb;
     fetch_on = 1'b0;
     btb_rows = rows;
     wait_cycles(800);
-    btb_banks = '{8'hFF, 8'hFF};
+    btb_banks   = '{8'h08, 8'h08};
+    btb_percent = '{70, 70};
     btb_rows.delete();
     fetch_on = 1'b1;
-    wait_cycles(800);
+    wait_cycles(2000);
     drain(2000);
     check_counters();
   endtask
@@ -1946,6 +2114,10 @@ module hortensia_itp_tb;
   // ----------------------------------------------------------------------
   // APB: registers, access rules and errors
   // ----------------------------------------------------------------------
+
+  // Every register, pprot and pstrb, unmapped addresses, wait states by
+  // domain, SWEEP_BUSY, and clk registers while rst_n is asserted, both for
+  // an access already waiting and for new ones.
 
   task automatic expect_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
                                bit [2:0] protection, bit error, int waits_min, int waits_max, string what);
@@ -2072,11 +2244,15 @@ module hortensia_itp_tb;
   // sweep: INVALIDATE with training in flight
   // ----------------------------------------------------------------------
 
+  // INVALIDATE is written while the loops still train. Rows trained by
+  // entries already in flight may hold either content and are not checked
+  // afterwards; every other row must read as swept, and entries queued
+  // after the command must train after the sweep.
+
   task automatic test_sweep();
     bit [7:0]  sets[$] = '{8'hE1, 8'hE2, 8'hE3};
     bit [31:0] value;
     bit        busy_seen;
-    int        low_start;
 
     reset_block();
     default_knobs();
@@ -2110,8 +2286,7 @@ module hortensia_itp_tb;
     check_counters();
 
     // a write with byte 0 off starts no sweep
-    fetch_on  = 1'b1;
-    low_start = cycle;
+    fetch_on = 1'b1;
     apb_access(1'b1, REG_COMMAND, 32'h1, 4'b1110, 3'b001);
     wait_cycles(600);
     drain(2000);
@@ -2121,6 +2296,11 @@ module hortensia_itp_tb;
   // ----------------------------------------------------------------------
   // random mixed traffic
   // ----------------------------------------------------------------------
+
+  // Both threads on random paths, random backpressure, random-order updates
+  // with some flipped to mispredicts and some illegal, and BTB reads on all
+  // banks, all against the model. ENABLE, INVALIDATE and resets are left
+  // to their own runs.
 
   task automatic test_random();
     bit [7:0]  sets[$];
@@ -2174,8 +2354,6 @@ module hortensia_itp_tb;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = -1;
     model           = new();
-    errors          = 0;
-    cycle           = 0;
     rst_n           = 1'b0;
     presetn         = 1'b0;
     scan_en         = 1'b0;
@@ -2199,11 +2377,7 @@ module hortensia_itp_tb;
     apb_pwdata      = '0;
     apb_pstrb       = '0;
     apb_pprot       = '0;
-    last_invalidate_cycle = -10000;
-    last_btb_delay  = -100;
-    release_cycle   = 0;
-    rst_seen        = 1'b0;
-    control_enable  = 1'b1;
+    init_bench_state();
     clear_traffic();
     default_knobs();
     started = 1'b1;

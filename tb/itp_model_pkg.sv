@@ -13,7 +13,6 @@ package itp_model_pkg;
   localparam int ITT_WAYS      = 4;
   localparam int STORE_SETS    = 256;
   localparam int STORE_WAYS    = 8;
-  localparam int QUEUE_DEPTH   = 16;
   localparam int CREDITS       = 16;
   localparam int FIFO_DEPTH    = 8;
   localparam int FETCH_LATENCY = 5;
@@ -36,14 +35,6 @@ package itp_model_pkg;
   localparam bit [11:0] REG_ALLOCATIONS = 12'h01C;
   localparam bit [11:0] REG_ALLOC_FAILS = 12'h020;
   localparam bit [11:0] REG_DROPPED     = 12'h024;
-
-  function automatic bit reg_mapped(bit [11:0] address);
-    return address[11:2] <= REG_DROPPED[11:2];
-  endfunction
-
-  function automatic bit reg_in_clk(bit [11:0] address);
-    return reg_mapped(address) && address[11:2] != REG_CONTROL[11:2] && address[11:2] != REG_BARRIER[11:2];
-  endfunction
 
   // ======================================================================
   // Folds and hash
@@ -412,10 +403,10 @@ package itp_model_pkg;
 
     int        tail;
     int        head;
+    int        head_slow;
     int        epoch;
-    int        slot_sequence [CHECKPOINTS];
+    int        slot_serial   [CHECKPOINTS];
     bit        slot_resolved [CHECKPOINTS];
-    bit        slot_recorded [CHECKPOINTS];
     bit [95:0] slot_lagged   [CHECKPOINTS];
     bit        slot_may_skip [CHECKPOINTS];
     bit        slot_may_queue[CHECKPOINTS];
@@ -426,13 +417,13 @@ package itp_model_pkg;
     endfunction
 
     function void reset();
-      tail  = 0;
-      head  = 0;
-      epoch = 0;
+      tail      = 0;
+      head      = 0;
+      head_slow = 0;
+      epoch     = 0;
       for (int c = 0; c < CHECKPOINTS; c++) begin
-        slot_sequence[c]  = -1;
+        slot_serial[c]    = -1;
         slot_resolved[c]  = 1'b0;
-        slot_recorded[c]  = 1'b0;
         slot_lagged[c]    = '0;
         slot_may_skip[c]  = 1'b0;
         slot_may_queue[c] = 1'b0;
@@ -449,12 +440,22 @@ package itp_model_pkg;
       return live() < CHECKPOINTS;
     endfunction
 
+    // The block's head may pass only one resolved entry a cycle, so this
+    // count bounds its live checkpoints from above.
+    function int live_slow();
+      return tail - head_slow;
+    endfunction
+
+    function void step_head();
+      if (head_slow < head)
+        head_slow++;
+    endfunction
+
     function int allocate();
       int slot;
       slot                 = tail % CHECKPOINTS;
-      slot_sequence[slot]  = tail;
+      slot_serial[slot]    = tail;
       slot_resolved[slot]  = 1'b0;
-      slot_recorded[slot]  = 1'b0;
       slot_may_skip[slot]  = 1'b0;
       slot_may_queue[slot] = 1'b0;
       tail++;
@@ -471,7 +472,7 @@ package itp_model_pkg;
       bucket = serial % 64;
       best   = -1;
       value  = '0;
-      foreach (histories[bucket][i])
+      for (int i = 0; i < histories[bucket].size(); i++)
         if (histories[bucket][i].serial == serial && histories[bucket][i].epoch <= seen_epoch &&
             histories[bucket][i].epoch >= best) begin
           best  = histories[bucket][i].epoch;
@@ -492,8 +493,8 @@ package itp_model_pkg;
         if (histories[bucket][i].serial != serial)
           histories[bucket].delete(i);
       record.serial = serial;
-      record.epoch    = write_epoch;
-      record.value    = value;
+      record.epoch  = write_epoch;
+      record.value  = value;
       histories[bucket].push_back(record);
     endfunction
 
@@ -507,9 +508,8 @@ package itp_model_pkg;
     function void record(int serial, bit [95:0] lagged_history, bit may_skip, bit may_queue);
       int slot;
       slot = serial % CHECKPOINTS;
-      if (slot_sequence[slot] != serial)
+      if (slot_serial[slot] != serial)
         return;
-      slot_recorded[slot]  = 1'b1;
       slot_lagged[slot]    = lagged_history;
       slot_may_skip[slot]  = may_skip;
       slot_may_queue[slot] = may_queue;
@@ -520,7 +520,7 @@ package itp_model_pkg;
       int serial;
       if (checkpoint >= CHECKPOINTS)
         return -1;
-      serial = slot_sequence[checkpoint];
+      serial = slot_serial[checkpoint];
       if (serial < 0 || serial >= tail || serial < head || slot_resolved[checkpoint])
         return -1;
       return serial;
@@ -538,6 +538,8 @@ package itp_model_pkg;
       tail = serial + 1;
       if (head > tail)
         head = tail;
+      if (head_slow > head)
+        head_slow = head;
     endfunction
 
   endclass
