@@ -119,7 +119,7 @@ early: $(PLACE)/$(DESIGN).def
 	signoff run $(SIGNOFF) --early $< --out build/signoff/early -j $(NUM_CORES)
 
 signoff-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench -j $(NUM_CORES)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 # ----------------------------------------------------------------------
 # Test and CI

@@ -527,6 +527,22 @@ the placement grid. Most of the growth appears only after scan
 insertion, hold repair and the clock tree, so the outline is fixed at RTL
 freeze from the cell area of the first routed layout.
 
+The synthesized area came out at 4,540 um2, well under the estimate, and
+grew by 36% to 6,193 um2 in the routed layout of the frozen RTL, because
+registers are 45% of the cells and each gains a scan mux. With the
+macros that is 14,619 um2, which needs a core of 31,781 um2 at 46%, or
+218.3 x 145.6 um at 1.5:1. On the site grid (0.054 um sites, 0.27 um
+rows) the core is fixed as below.
+
+============== ===================== ============
+Item           Size (um)             Area (um2)
+============== ===================== ============
+core           217.296 x 146.880     31,916
+die            221.616 x 151.200     33,508
+============== ===================== ============
+
+This gives 45.8% utilization at 1.48:1 on the routed layout.
+
 9.2 Macro band
 --------------
 
@@ -536,7 +552,7 @@ inward (west column MY, east column R0). From west to east the groups
 are store group A (banks 0 to 3), the ITT pair (ITT 0 west, ITT 1 east)
 and store group B (banks 4 to 7). A store column stacks two banks, as
 tall as one ITT SRAM, so the band is 84 um high. Six columns of 16.72 um
-and three channels of 22 um take 166 um of the 230 um width, and the rest
+and three channels of 22 um take 167 um of the 217.3 um width, and the rest
 goes to the APB block and the gaps between groups.
 
 The channels are 20 to 24 um wide and hold the bank slices (read
@@ -727,6 +743,12 @@ count of the storage and logic in this specification gives 31,000 to
 ``CHECKPOINTS`` therefore stays at 20, nothing is added to reach a size,
 and the stated size of the block is the cell count of the first
 synthesis at that setting.
+
+The first synthesis at 20 gave 24,321 cells (run 1 in runs/). It lies
+below the count above because a checkpoint keeps only what training reads
+(128 bits, not 142) and a queue entry 75 bits, not 95. The synthesis of
+the frozen RTL (commit 1ebd725) gives 23,893 cells, of which 10,862 are
+registers, and this is the stated size of the block.
 
 13. Revision B0
 ===============
