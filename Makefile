@@ -6,7 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 
-export NUM_CORES ?= 4
+export NUM_CORES ?= 8
 
 include flow/config.mk
 include tools/tools.mk
