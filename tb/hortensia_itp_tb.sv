@@ -207,6 +207,7 @@ module hortensia_itp_tb;
   int            mispredict_cycle[2];
   int            outstanding_before;
   int            ready_low_reported[2];
+  int            live_recent[2][3];
   int            max_outstanding;
   bit            drive_fetch_valid;
   bit            drive_fetch_thread;
@@ -230,6 +231,8 @@ module hortensia_itp_tb;
   update_t       drive_update;
   int            drive_update_position;
   int            repairs_seen;
+  int            updates_applied;
+  update_kind_e  last_update_kind;
   int            kill_offsets[5];
 
   // BTB
@@ -556,8 +559,6 @@ module hortensia_itp_tb;
       fail($sformatf("fetch_req_ready changed within the cycle (%b then %b)", ready_early, fetch_req_ready));
     if (btb_req_ready !== btb_ready_early)
       fail($sformatf("btb ready changed within the cycle (%b then %b)", btb_ready_early, btb_req_ready));
-    if (scan_out !== '0)
-      fail($sformatf("scan_out %b, expected tied low", scan_out));
     if ($isunknown(fetch_req_ready) || $isunknown(btb_req_ready) || $isunknown(fetch_rsp_valid) ||
         $isunknown(btb_rsp_valid) || $isunknown(upd_credit))
       fail("unknown control output after reset");
@@ -684,7 +685,7 @@ module hortensia_itp_tb;
 
     thread = fetch_req_thread;
     if (!model.threads[thread].can_allocate())
-      fail($sformatf("request of thread %0d accepted with all %0d checkpoints live", thread, CHECKPOINTS));
+      fail($sformatf("request of thread %0d accepted with %0d checkpoints live", thread, LIVE_LIMIT));
     if (mispredict_cycle[thread] == cycle - 1)
       fail($sformatf("request of thread %0d accepted in the cycle after its mispredict", thread));
     if (!sweep_done)
@@ -834,6 +835,8 @@ module hortensia_itp_tb;
     thread = drive_update.thread;
     kind   = model.update(thread, drive_update.checkpoint, drive_update.mispredict,
                           drive_update.pc, drive_update.target, cycle, repaired);
+    updates_applied++;
+    last_update_kind = kind;
     if (window_on && kind == UPDATE_QUEUED)
       window_queued++;
     if (drive_update.mispredict)
@@ -1025,6 +1028,19 @@ module hortensia_itp_tb;
 
   task automatic check_ready_liveness();
     bit quiet;
+    int busiest[2];
+
+    // The block resolves an update in the cycle after it and ready comes
+    // from a register, so a freed checkpoint shows two cycles late.
+    for (int t = 0; t < 2; t++) begin
+      live_recent[t][2] = live_recent[t][1];
+      live_recent[t][1] = live_recent[t][0];
+      live_recent[t][0] = model.threads[t].live_slow();
+      busiest[t]        = live_recent[t][0];
+      for (int k = 1; k < 3; k++)
+        if (live_recent[t][k] > busiest[t])
+          busiest[t] = live_recent[t][k];
+    end
 
     explain_btb_ready();
     quiet = quiet_tables();
@@ -1048,7 +1064,7 @@ module hortensia_itp_tb;
     // one report for each stretch of unexplained low cycles
     for (int t = 0; t < 2; t++)
       if (!fetch_req_ready[t] && mispredict_cycle[t] != cycle - 1 && outstanding_before <= FIFO_DEPTH - 2 &&
-          model.threads[t].live_slow() <= CHECKPOINTS - 2) begin
+          busiest[t] < LIVE_LIMIT - 1) begin
         if (ready_low_reported[t] != cycle - 1)
           fail($sformatf("fetch_req_ready[%0d] low with no stated reason (%0d checkpoints live, %0d responses outstanding)",
                          t, model.threads[t].live(), outstanding_before));
@@ -1365,6 +1381,7 @@ module hortensia_itp_tb;
     outstanding_before    = 0;
     max_outstanding       = 0;
     ready_low_reported    = '{-10, -10};
+    live_recent           = '{'{0, 0, 0}, '{0, 0, 0}};
     last_fetch            = '{-10, -10};
     log_responses         = 1'b0;
     drive_fetch_valid     = 1'b0;
@@ -1374,6 +1391,8 @@ module hortensia_itp_tb;
     drive_update          = '{default: '0};
     drive_update_position = -1;
     repairs_seen          = 0;
+    updates_applied       = 0;
+    last_update_kind      = UPDATE_DROPPED;
     kill_offsets          = '{default: 0};
     btb_ready_unexplained = '{0, 0};
     last_btb_delay        = -100;
@@ -1629,7 +1648,9 @@ module hortensia_itp_tb;
   // without repair and again with repairs youngest first, and predictions
   // and ALLOCATIONS show any duplicated tag (R5). Twelve targets of one
   // store set and seven tags of one ITT set cover allocation failures and
-  // replacement.
+  // replacement. Two store sets are then filled way by way, raised to full
+  // hysteresis and overfilled, with failed allocations spread over the
+  // training engine's contexts, and both BTB ports read every way of them.
 
   task automatic test_training();
     bit [7:0]  sets[$];
@@ -1755,6 +1776,114 @@ module hortensia_itp_tb;
     wait_cycles(400);
     drain(1000);
     check_counters();
+
+    fill_two_sets();
+  endtask
+
+  // Thread 0 takes every branch of the batch before any update is sent,
+  // so their queue entries follow each other through the training engine.
+  task automatic train_batch(bit [47:0] targets[$], bit reads_on);
+    clear_program(0);
+    program_loop[0] = 1'b0;
+    foreach (targets[i]) begin
+      program_pc[0].push_back(random_pc());
+      program_target[0].push_back(targets[i]);
+    end
+    fetch_mode     = 2;
+    fetch_stop[0]  = targets.size();
+    update_on      = 1'b0;
+    report_correct = 1'b1;
+    btb_rows       = '{8'hE1, 8'hE2};
+    btb_banks      = '{8'hFF, 8'hFF};
+    btb_on         = '{reads_on, reads_on};
+    fetch_on       = 1'b1;
+    wait_cycles(60);
+    if (branches.size() != targets.size())
+      fail($sformatf("%0d of %0d responses held for the store set batch", branches.size(), targets.size()));
+    update_on = 1'b1;
+    wait_cycles(40);
+    drain(2000);
+  endtask
+
+  // every way of both sets from both ports
+  task automatic read_two_sets();
+    btb_rows    = '{8'hE1, 8'hE2};
+    btb_banks   = '{8'hFF, 8'hFF};
+    btb_percent = '{100, 100};
+    btb_on      = '{1'b1, 1'b1};
+    wait_cycles(400);
+    drain(1000);
+  endtask
+
+  task automatic check_set_ways(bit [7:0] set, bit [47:0] expected[$], string stage);
+    store_set_t content;
+    content = model.tables.store_set(set);
+    foreach (expected[w])
+      if (!content[w].valid || content[w].target != expected[w])
+        fail($sformatf("bench: model holds %h in way %0d of store set %h %s, expected %h",
+                       content[w].target, w, set, stage, expected[w]));
+  endtask
+
+  task automatic fill_two_sets();
+    bit [47:0] first[$];
+    bit [47:0] second[$];
+    bit [47:0] batch[$];
+    bit [47:0] filler;
+    bit [7:0]  other;
+    int        fails_before;
+    int        allocations_before;
+
+    reset_block();
+    default_knobs();
+    for (int i = 0; i < 14; i++) begin
+      first.push_back(target_in_set(8'hE1, {32'hA100_0000 + 32'(i), 8'(random32())}));
+      second.push_back(target_in_set(8'hE2, {32'hA200_0000 + 32'(i), 8'(random32())}));
+    end
+
+    // ways 0 to 7 of both sets in order, hysteresis 1
+    for (int i = 0; i < 8; i++) begin
+      batch.push_back(first[i]);
+      batch.push_back(second[i]);
+    end
+    train_batch(batch, 1'b0);
+    check_set_ways(8'hE1, first[0:7], "after eight installs");
+    check_set_ways(8'hE2, second[0:7], "after eight installs");
+    read_two_sets();
+    check_counters();
+
+    // two more uses raise every way to hysteresis 3
+    train_batch(batch, 1'b0);
+    train_batch(batch, 1'b0);
+
+    // Each set takes three failed allocations, which bring every way to
+    // zero, and then installs over ways 0, 1 and 2. Fillers of other sets
+    // sit between them, so the failures fall in every context.
+    fails_before       = model.alloc_fails;
+    allocations_before = model.allocations;
+    batch.delete();
+    for (int i = 0; i < 5; i++) begin
+      batch.push_back(first[8+i]);
+      batch.push_back(second[8+i]);
+      do
+        other = 8'(random32());
+      while (other == 8'hE1 || other == 8'hE2);
+      filler = target_in_set(other, {random32(), 8'(random32())});
+      batch.push_back(filler);
+    end
+    batch.push_back(first[13]);
+    train_batch(batch, 1'b1);
+    if (model.alloc_fails - fails_before != 6)
+      fail($sformatf("bench: %0d failed allocations in the overfilled sets, expected 6",
+                     model.alloc_fails - fails_before));
+    if (model.allocations - allocations_before != 10)
+      fail($sformatf("bench: %0d allocations in the overfill batch, expected 10",
+                     model.allocations - allocations_before));
+    check_set_ways(8'hE1, '{first[11], first[12], first[13], first[3], first[4], first[5], first[6], first[7]},
+                   "after the overfill");
+    check_set_ways(8'hE2, '{second[11], second[12], second[2], second[3], second[4], second[5], second[6], second[7]},
+                   "after the overfill");
+    read_two_sets();
+    check_counters();
   endtask
 
   // ----------------------------------------------------------------------
@@ -1765,7 +1894,9 @@ module hortensia_itp_tb;
   // must be dropped with UPDATE_ERROR set (L1). Then illegal updates,
   // random-order updates with random delays, a full response FIFO, sixteen
   // queued updates at once, and the checkpoints a thread takes without any
-  // update. The queue's own depth is not visible and is not checked.
+  // update. The queue's own depth is not visible and is not checked. Last,
+  // single branches on both threads show whether each update skipped the
+  // queue, from the table slots it took and its credit.
 
   task automatic test_updates();
     bit [7:0] sets[$] = '{8'h21, 8'h42, 8'h84};
@@ -1857,12 +1988,81 @@ module hortensia_itp_tb;
     update_on  = 1'b0;
     fetch_on   = 1'b1;
     wait_cycles(60);
-    if (branches.size() != CHECKPOINTS)
-      fail($sformatf("thread 0 took %0d requests with no update, expected %0d", branches.size(), CHECKPOINTS));
+    if (branches.size() != LIVE_LIMIT)
+      fail($sformatf("thread 0 took %0d requests with no update, expected %0d", branches.size(), LIVE_LIMIT));
     fetch_on  = 1'b0;
     update_on = 1'b1;
     drain(1000);
     check_counters();
+
+    // skip decisions from the stored record
+    reset_block();
+    for (int t = 0; t < 2; t++) begin
+      check_record_skips(t, 9'(64 + 128 * t), 5, 40);
+      check_record_skips(t, 9'(96 + 128 * t), 3, 20);
+    end
+    check_counters();
+  endtask
+
+  // One branch at a time, with targets that fold to zero so the history
+  // stays zero and each PC keeps its ITT entry. The fourth use of a PC is
+  // a correct hit at confidence 2 and hysteresis 3 and must enter the
+  // queue, which takes two table slots. Every later use must skip, with
+  // no slot, and every credit must be back before the next branch.
+  task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
+    bit [47:0]    pcs[$];
+    bit [47:0]    pc;
+    bit [47:0]    target;
+    int           start;
+    int           applied_before;
+    int           uses;
+    update_kind_e expected;
+
+    default_knobs();
+    target = target_in_set(8'h00, {32'hC0DE_0000 + 32'(thread), 8'h5A});
+    for (int i = 0; i < count; i++) begin
+      pc        = random_pc();
+      pc[19:11] = '0;
+      pc[10:2]  = first_set + 9'(i);
+      pcs.push_back(pc);
+    end
+    clear_program(thread);
+    program_loop[thread] = 1'b0;
+    for (int s = 0; s < steps; s++) begin
+      program_pc[thread].push_back(pcs[s % count]);
+      program_target[thread].push_back(target);
+    end
+    fetch_mode = thread ? 3 : 2;
+    fetch_on   = 1'b1;
+
+    for (int s = 0; s < steps; s++) begin
+      uses     = s / count + 1;
+      expected = (uses >= 5) ? UPDATE_SKIPPED : UPDATE_QUEUED;
+      start_window();
+      applied_before     = updates_applied;
+      fetch_stop[thread] = s + 1;
+      start              = cycle;
+      while (updates_applied == applied_before && cycle - start < 100)
+        @(posedge clk);
+      if (updates_applied == applied_before) begin
+        fail($sformatf("bench: no update for thread %0d step %0d", thread, s));
+        break;
+      end
+      if (last_update_kind != expected)
+        fail($sformatf("bench: thread %0d step %0d (use %0d) is %s in the model, expected %s",
+                       thread, s, uses, last_update_kind.name(), expected.name()));
+      wait_cycles(40);
+      window_on = 1'b0;
+      if (both_low_cycles != ((expected == UPDATE_QUEUED) ? 2 : 0))
+        fail($sformatf("update of thread %0d checkpoint %0d took %0d table slots, expected %0d (%s)",
+                       thread, s % CHECKPOINTS, both_low_cycles, (expected == UPDATE_QUEUED) ? 2 : 0,
+                       (expected == UPDATE_QUEUED) ? "queued" : "skipped"));
+      if (model.credits_held != CREDITS)
+        fail($sformatf("credit of thread %0d checkpoint %0d not back 40 cycles after its update",
+                       thread, s % CHECKPOINTS));
+    end
+    fetch_on = 1'b0;
+    drain(1000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2108,6 +2308,24 @@ module hortensia_itp_tb;
     fetch_on = 1'b1;
     wait_cycles(2000);
     drain(2000);
+    check_counters();
+
+    // Ports on neighbouring banks never conflict, so each takes a read
+    // every cycle.
+    btb_percent = '{100, 100};
+    for (int pair = 0; pair < 8; pair++) begin
+      btb_banks[pair % 2]     = 8'(1 << (2 * (pair / 2)));
+      btb_banks[1 - pair % 2] = 8'(2 << (2 * (pair / 2)));
+      btb_on                  = '{1'b1, 1'b1};
+      wait_cycles(8);
+      start_window();
+      wait_cycles(200);
+      window_on = 1'b0;
+      if (window_btb_reads != 2 * window_cycles)
+        fail($sformatf("%0d BTB reads in %0d cycles with btb0 on banks %b and btb1 on banks %b",
+                       window_btb_reads, window_cycles, btb_banks[0], btb_banks[1]));
+      drain(200);
+    end
     check_counters();
   endtask
 

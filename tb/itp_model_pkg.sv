@@ -9,6 +9,7 @@ package itp_model_pkg;
   // ======================================================================
 
   localparam int CHECKPOINTS   = 20;
+  localparam int LIVE_LIMIT    = CHECKPOINTS - 2;
   localparam int ITT_SETS      = 512;
   localparam int ITT_WAYS      = 4;
   localparam int STORE_SETS    = 256;
@@ -437,7 +438,7 @@ package itp_model_pkg;
     endfunction
 
     function bit can_allocate();
-      return live() < CHECKPOINTS;
+      return live() < LIVE_LIMIT;
     endfunction
 
     // The block's head may pass only one resolved entry a cycle, so this
