@@ -146,7 +146,7 @@ signoff:
 	$(MAKE) gds views
 	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF) -j $(NUM_CORES) | tee build/signoff/$(DESIGN).txt || status=1; \
+	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) | tee build/signoff/$(DESIGN).txt || status=1; \
 	$(MAKE) -k fourstate check check-cases final-checks final-check-cases || status=1; \
 	exit $$status
 
