@@ -155,3 +155,7 @@ clean-layout:
 
 include flow/route.mk
 include tools/checks.mk
+
+# The README's picture is the final layout, scaled down.
+doc/layout.png: $(BUILD)/final/layout.png
+	convert $< -resize 800x -strip -colors 128 $@

@@ -22,7 +22,9 @@ floorplan and budgets in the hortensia-itp specification.
 Each revision is delivered with the views below. Revision A0 is the base
 design, and revision B0 adds ECO A and ECO B to it (hortensia-itp
 specification, section 13). The Makefile builds all views from the
-routed database of each revision.
+routed database of each revision. ``make gds views`` writes the GDS to
+build/hortensia_itp/final and the other views to
+build/hortensia_itp/views.
 
 ============== ================================================ ==========================
 View           Content                                          Use
@@ -30,7 +32,7 @@ View           Content                                          Use
 GDS            merged layout with the SRAM macros               chip assembly
 LEF abstract   outline, signal pins, M7 supply pins,            chip floorplan and routing
                obstructions on M1 to M7
-Liberty        timing model per corner (SS, TT, FF)             chip timing
+Liberty        timing model per corner (SS, FF)                 chip timing
 netlist        final Verilog netlist with scan chains           chip simulation and LVS
 SPEF           parasitics extracted from the routed layout      timing with the netlist
 SDC            constraints of the func and shift modes          port budgets and modes
@@ -70,7 +72,8 @@ must run while its reset is low.
 At power-up the chip follows the order below.
 
 1. Start clk and pclk, with rst_n and presetn low.
-2. Hold each reset low for at least eight cycles of its clock.
+2. Hold each reset low for at least eight cycles of its clock, and rst_n
+   also for at least four pclk cycles (interface specification, section 8.1).
 3. Release rst_n and presetn in either order.
 4. Wait for the block's ready outputs. After rst_n the block clears its
    SRAMs with fetch and BTB ready low, and then returns the update

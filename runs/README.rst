@@ -23,6 +23,7 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 4   scan order by clock gate b66dd71        final     +49.5 0   +14.7 0        0   6,150    utilization 46.1%, 2,260 hold cells
 5   first whole sign-off     b66dd71 + tree sign-off  +57.6 0   +13.9 0        0   6,150    22 checks pass, 7 fail (section 2.3)
 6   frozen RTL layout        1ebd725        final     +31.8 0   +18.7 0        0   6,193    utilization 45.8%, cell area by stage (2.4)
+7   frozen RTL sign-off      a0c9889        sign-off  +33.5 0   +16.7 0        0   6,059    SIGNOFF PASS, own checks pass (2.5)
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -129,4 +130,51 @@ growth, so the routed layout lands at 45.8% utilization, and the outline
 stays as it is (217.296 x 146.880 um core). Timing after routing: setup
 +31.8 ps at SS and hold +18.7 ps at FF, from the flow's own reports with
 estimated parasitics, no overflow and no router violation.
+
+2.5 Whole sign-off of the frozen RTL (run 7)
+--------------------------------------------
+
+The RTL was frozen at commit 1ebd725, after the coverage check passed
+and the mutation check met its bars (26 of 30 caught over all modules,
+18 of 20 in control logic). ``make signoff SIGNOFF_FLAGS=--record`` then
+rebuilt the layout on eight threads, which gave the same figures as run
+6 on four, ran the whole sign-off in 35 minutes and wrote
+runs/signoff.csv. The verdict lines are in runs/signoff-run7.txt.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 553 s
+   PASS  ir           2 of 2 items passed, 1621 s
+   PASS  drc          3 of 3 items passed, 1761 s
+   PASS  mutants      2 of 2 items passed, 1810 s
+   SIGNOFF PASS hortensia_itp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The changes since run 5 that cleared its failures are given below.
+
+============ ============================== ==================================
+Check        Run 5                          Run 7
+============ ============================== ==================================
+bench        15 of 16                       16 of 16
+coverage     fails with the bench           3 of 3
+mutants      baseline fails (Yosys reading) 26 of 30 and 18 of 20
+gatesim      10 of 24                       24 of 24
+power, ir    workload fails on netlist      pass, 37.7 mW, IR 0.61%
+setup at SS  +57.6 ps                       +33.5 ps
+hold at FF   +13.9 ps                       +16.7 ps
+============ ============================== ==================================
+
+The project's own checks in the same make run all passed, and each
+failed on its bad input: four-state reset simulation, floorplan and scan
+check (utilization 44.8% placed, nine chains of 1,351 to 1,352 flops on
+clk and 47 on pclk), scan shift simulation (2,720 shift cycles, no
+mismatch), idle ratio 10.96% (0.60 mW idle against 5.49 mW at full load,
+standard cells only), SLVT share 0.00%, and the final outline at 45.81%
+and 1.479:1.
+
+Setup lost 24 ps against run 5 with the RTL changes of commit 1ebd725
+and a new placement. The worst path still runs from the F1 checkpoint
+read to the ITT address pins, the stage that the architecture called
+tightest. Not checked in this run: ECO revisions, which do not exist
+yet, and IR drop at the chip's bumps, since the block is fed over its
+own M7 pins.
 
