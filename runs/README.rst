@@ -48,7 +48,10 @@ of the cells. Placement met timing with estimated wires, the worst path
 at +93 ps running from the F1 checkpoint read (``u_fetch.f1_lag_ckpt``)
 to the ITT address pins. Global routing had no overflow, and 0.2% of the
 die was above 100% of its tracks, in the north band above the ITT where
-the fetch and BTB pins meet.
+the fetch and BTB pins meet. runs/density.png and runs/congestion.png
+are the placement density and routing congestion maps of run 4's final
+layout (review finding B4). The south band is the densest region, and no
+channel mouth overflows.
 
 2.2 Scan order and hold buffers (runs 3 and 4)
 ----------------------------------------------
@@ -172,9 +175,26 @@ standard cells only), SLVT share 0.00%, and the final outline at 45.81%
 and 1.479:1.
 
 Setup lost 24 ps against run 5 with the RTL changes of commit 1ebd725
-and a new placement. The worst path still runs from the F1 checkpoint
-read to the ITT address pins, the stage that the architecture called
-tightest. Not checked in this run: ECO revisions, which do not exist
+and a new placement. The worst paths at SS in func mode, from the
+sign-off report, are listed below against the budgets of specification
+section 10 (review finding B3). The fetch input path counts the
+in-flight allocations of the thread into the registered ready bit, and
+after the 470 ps port budget it takes 554 ps of logic and wire, more
+than the architecture's estimate of about 500 ps left at a port.
+
+============================================== ================================== ========
+Start                                          End                                Slack ps
+============================================== ================================== ========
+fetch_req_thread (port, 470 ps budget)         u_fetch.fetch_req_ready[1]         +33.5
+u_update.u1_ckpt[1]                            u_update.owed[3]                   +58.3
+u_update.u1_ckpt[1]                            u_update.owed[4]                   +61.8
+u_update.u_queue.read_pointer[3]               u_update.u_queue.count[4]          +62.4
+fetch_req_thread (port, 470 ps budget)         u_fetch.fetch_req_ready[0]         +63.9
+============================================== ================================== ========
+
+The F1 read of the lagged checkpoint into the ITT address, the tightest
+path of the placed runs, is not among the paths that the report lists
+after the clock tree and repair. Not checked in this run: ECO revisions, which do not exist
 yet, and IR drop at the chip's bumps, since the block is fed over its
 own M7 pins.
 
