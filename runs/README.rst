@@ -13,6 +13,10 @@ Each row below is one run of the flow or of the sign-off command. Times
 are in ps at SS with extracted or estimated parasitics as the stage
 gives them, hold at FF, and area is standard-cell area without fill.
 A commit marked "+ tree" ran on the working tree on top of that commit.
+runs/signoff.csv is written by the sign-off command's --record option.
+runs/density.png and runs/congestion.png are the pictures that
+flow/picture.tcl writes beside the final layout, scaled to 800 pixels
+with ImageMagick's convert.
 
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 Run Name                     Commit         Stage     WNS   TNS Hold  Overflow DRC Area um2 Outcome

@@ -14,7 +14,8 @@ with ten SRAM macros.
 The routed layout: 217.3 x 146.9 um core, store group A, the ITT pair and
 store group B across the middle, each pair of SRAM columns facing its
 channel, with the fetch and BTB pins on the north edge, the update pins
-on the south edge and APB on the west edge.
+on the south edge and APB on the west edge. `make doc/layout.png` makes
+the picture from the final layout.
 
 ## Targets and results
 
