@@ -24,3 +24,31 @@ fourstate:
 	  > $(FOURSTATE_DIR)/sim.log 2>&1 || { tail -20 $(FOURSTATE_DIR)/sim.log; exit 1; }
 	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/sim.log || { tail -20 $(FOURSTATE_DIR)/sim.log; exit 1; }
 	@grep '^FOURSTATE' $(FOURSTATE_DIR)/sim.log
+
+# ----------------------------------------------------------------------
+# Four-state run on a bad input
+# ----------------------------------------------------------------------
+
+# The case ties the core reset synchronizer's output high, so no flop of
+# the clk domain is ever reset. The run must then report unknown outputs.
+FOURSTATE_CASE = $(FOURSTATE_DIR)/case
+
+.PHONY: fourstate-case
+fourstate-case:
+	@mkdir -p $(FOURSTATE_CASE)
+	sed 's/assign sync_rst_n = stage2;/assign sync_rst_n = 1'"'"'b1;/' rtl/itp_reset_sync.sv \
+	  > $(FOURSTATE_CASE)/itp_reset_sync.sv
+	@grep -q "assign sync_rst_n = 1'b1;" $(FOURSTATE_CASE)/itp_reset_sync.sv
+	@{ echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v; \
+	   echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	   echo tb/fakeram_256x128.sv; \
+	   echo tb/fakeram_256x64.sv; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	     | sed 's|^rtl/itp_reset_sync.sv$$|$(FOURSTATE_CASE)/itp_reset_sync.sv|'; \
+	   echo tb/itp_fourstate_tb.sv; } > $(FOURSTATE_CASE)/files.f
+	@if $(SIM) sim -f $(FOURSTATE_CASE)/files.f --top itp_fourstate_tb --seed $(SIM_SEED) -nospecify \
+	     > $(FOURSTATE_CASE)/sim.log 2>&1; then \
+	   echo "four-state run passed with the core reset tied off"; exit 1; \
+	 fi
+	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_CASE)/sim.log || { tail -20 $(FOURSTATE_CASE)/sim.log; exit 1; }
+	@echo "case fourstate: failed as it should"
