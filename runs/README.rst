@@ -28,6 +28,7 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 5   first whole sign-off     b66dd71 + tree sign-off  +57.6 0   +13.9 0        0   6,150    22 checks pass, 7 fail (section 2.3)
 6   frozen RTL layout        1ebd725        final     +31.8 0   +18.7 0        0   6,193    utilization 45.8%, cell area by stage (2.4)
 7   frozen RTL sign-off      a0c9889        sign-off  +33.5 0   +16.7 0        0   6,059    SIGNOFF PASS, own checks pass (2.5)
+8   clean-checkout sign-off  a0c9889        sign-off  +33.5 0   +16.7 0        0   6,059    figures equal run 7, record fails (2.6)
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -201,4 +202,17 @@ path of the placed runs, is not among the paths that the report lists
 after the clock tree and repair. Not checked in this run: ECO revisions, which do not exist
 yet, and IR drop at the chip's bumps, since the block is fed over its
 own M7 pins.
+
+2.6 Sign-off from a clean checkout (run 8)
+------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit a0c9889 with an empty
+build folder and an empty HOME, in 33 minutes on eight threads. Every
+stage was rebuilt from the committed files, and the sign-off figures
+equal those of run 7 to the last digit (setup 33.494 ps, hold 16.748 ps,
+cell area 6,059 um2), so the flow repeats exactly. 27 checks passed and
+the project's own checks passed with all their bad cases failing. The
+record check failed because runs/signoff.csv was committed after that
+clone (commit fe5d854), and lock was not applicable because the clone
+had no locked limits beside it.
 

@@ -88,6 +88,8 @@ lists with their versions and the steps they run.
 The RTL is frozen at commit 1ebd725, and the outline is derived from the
 routed cell area of that RTL. signoff/pending lists no open item. The
 design is flat, so the sign-off command's timing is already flat timing.
+`make signoff` from a clean checkout of commit a0c9889 rebuilt every
+stage and gave the same figures as run 7 (run 8 in runs/).
 
 Not done yet: the two functional changes ECO A and ECO B of revision B0
 and their sign-off configurations. The weaknesses known today are these.
