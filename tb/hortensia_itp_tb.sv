@@ -149,6 +149,8 @@ module hortensia_itp_tb;
     int        accepted;
     int        lo;
     int        start;
+    bit        training;
+    bit        late;
   } btb_read_t;
 
   typedef struct {
@@ -156,6 +158,21 @@ module hortensia_itp_tb;
     int        start;
     int        grant;
   } btb_done_t;
+
+  typedef struct {
+    int        from;
+    bit [10:0] index;
+  } btb_order_t;
+
+  typedef struct {
+    bit        port;
+    bit [10:0] index;
+    int        accepted;
+    int        start;
+    int        grant;
+    int        answered;
+    bit [47:0] target;
+  } btb_answer_t;
 
   typedef struct {
     bit        port;
@@ -199,6 +216,8 @@ module hortensia_itp_tb;
   int            position[2];
   int            fetch_stop[2];
   int            fetch_gap[2];
+  bit            fetch_insist;
+  int            refused[2];
   int            last_fetch[2];
   bit            fetch_on;
   int            fetch_mode;
@@ -220,6 +239,7 @@ module hortensia_itp_tb;
   branch_t       branches[$];
   update_t       update_inject[$];
   bit            update_on;
+  bit            update_hold[2];
   int            update_delay_min;
   int            update_delay_max;
   int            update_order;
@@ -229,6 +249,7 @@ module hortensia_itp_tb;
   bit            drive_in_reset;
   bit            drive_update_valid;
   update_t       drive_update;
+  bit            drive_injected;
   int            drive_update_position;
   int            repairs_seen;
   int            updates_applied;
@@ -248,6 +269,16 @@ module hortensia_itp_tb;
   int            btb_ready_unexplained[2];
   int            last_btb_delay;
   int            btb_max_latency;
+  btb_order_t    btb_script[2][$];
+  int            btb_script_accepted[2];
+  btb_answer_t   btb_answers[$];
+  bit            log_btb;
+  int            btb_waits_training;
+  int            btb_reads_training;
+  int            order_checks;
+  bit            log_stalls;
+  int            stall_cycles[$];
+  int            update_cycles[$];
 
   // predictions at F3, for explaining BTB waits
   int            f3_cycle[64];
@@ -257,7 +288,8 @@ module hortensia_itp_tb;
   bit [10:0]     f3_index[64][4];
 
   // credit inference history
-  localparam int TRAIN_BOUND = 160;
+  localparam int TRAIN_BOUND        = 160;
+  localparam int BTB_BOUND_TRAINING = 13;
   int            done_floor;
   int            departed_at[16];
 
@@ -405,7 +437,7 @@ module hortensia_itp_tb;
         2:       chosen = 1'b0;
         default: chosen = 1'b1;
       endcase
-      if (thread_can_fetch(chosen) && (ready_early[chosen] || fetch_mode == 1 || !rst_n))
+      if (thread_can_fetch(chosen) && (ready_early[chosen] || fetch_mode == 1 || fetch_insist || !rst_n))
         found = 1'b1;
       else if (fetch_mode < 2 && thread_can_fetch(!chosen) && ready_early[!chosen]) begin
         chosen = !chosen;
@@ -443,9 +475,14 @@ module hortensia_itp_tb;
     if (drive_update_valid && rst_n)
       model.credit_spent();
 
-    // BTB reads
+    // BTB reads, scripted ones first
     for (int p = 0; p < 2; p++) begin
       btb_req_valid[p] = 1'b0;
+      if (btb_script[p].size() > 0) begin
+        btb_req_valid[p] = cycle >= btb_script[p][0].from;
+        btb_req_index[p] = btb_script[p][0].index;
+        continue;
+      end
       if (btb_on[p] && (rst_n || drive_in_reset) && chance(btb_percent[p]))
         btb_req_valid[p] = 1'b1;
       btb_req_index[p] = pick_btb_index(p);
@@ -474,6 +511,7 @@ module hortensia_itp_tb;
     int candidates[$];
 
     drive_update_position = -1;
+    drive_injected        = update_inject.size() > 0;
 
     if (update_inject.size() > 0) begin
       drive_update = update_inject.pop_front();
@@ -499,7 +537,7 @@ module hortensia_itp_tb;
     if (!update_on || !chance(update_percent))
       return;
     foreach (branches[i])
-      if (branches[i].due <= cycle)
+      if (branches[i].due <= cycle && !update_hold[branches[i].thread])
         candidates.push_back(i);
     if (candidates.size() == 0)
       return;
@@ -589,6 +627,8 @@ module hortensia_itp_tb;
     accept = fetch_req_valid && fetch_req_ready[fetch_req_thread];
     if (accept)
       accept_request();
+    else if (fetch_req_valid)
+      refused[fetch_req_thread]++;
 
     check_btb();
     check_credit();
@@ -625,6 +665,8 @@ module hortensia_itp_tb;
                fetch_rsp_hit, fetch_rsp_ckpt, btb_req_valid, btb_req_ready, btb_req_index[0], btb_req_index[1],
                btb_rsp_valid, upd_valid, upd_thread, upd_ckpt, upd_mispredict, upd_credit, model.pending.size(),
                model.threads[0].live(), model.threads[1].live(), outstanding_before);
+    if (log_stalls && fetch_req_ready == 2'b00)
+      stall_cycles.push_back(cycle);
     check_ready_liveness();
     model.threads[0].step_head();
     model.threads[1].step_head();
@@ -665,6 +707,8 @@ module hortensia_itp_tb;
     update_inject.delete();
     btb_queue[0].delete();
     btb_queue[1].delete();
+    btb_script[0].delete();
+    btb_script[1].delete();
     btb_explain.delete();
     for (int t = 0; t < 2; t++) begin
       position[t]         = 0;
@@ -837,6 +881,8 @@ module hortensia_itp_tb;
                           drive_update.pc, drive_update.target, cycle, repaired);
     updates_applied++;
     last_update_kind = kind;
+    if (log_stalls && drive_injected)
+      update_cycles.push_back(cycle);
     if (window_on && kind == UPDATE_QUEUED)
       window_queued++;
     if (drive_update.mispredict)
@@ -887,11 +933,15 @@ module hortensia_itp_tb;
     btb_read_t    read;
     btb_done_t    done;
     btb_explain_t explain;
+    btb_answer_t  answer;
     bit [47:0]    targets[$];
     bit           unknown;
     bit           matched;
+    bit           training;
     int           latency;
     int           bound;
+
+    training = model.pending.size() > 0 || model.invalidate_pending;
 
     for (int p = 0; p < 2; p++) begin
       if (btb_rsp_valid[p]) begin
@@ -916,6 +966,7 @@ module hortensia_itp_tb;
           btb_history[p].push_back(done);
           if (btb_history[p].size() > 32)
             void'(btb_history[p].pop_front());
+          check_btb_order(p, read, done.grant);
           if (btb_queue[p].size() > 0 && btb_queue[p][0].start < cycle - 1)
             btb_queue[p][0].start = cycle - 1;
 
@@ -935,14 +986,34 @@ module hortensia_itp_tb;
             window_btb_latency = latency;
           if (latency > btb_max_latency)
             btb_max_latency = latency;
+          if (read.training) begin
+            btb_reads_training++;
+            if (latency - BTB_LATENCY > 3)
+              btb_waits_training++;
+          end
+          if (log_btb) begin
+            answer.port     = p;
+            answer.index    = read.index;
+            answer.accepted = read.accepted;
+            answer.start    = read.start;
+            answer.grant    = done.grant;
+            answer.answered = cycle;
+            answer.target   = btb_rsp_target[p];
+            btb_answers.push_back(answer);
+          end
         end
       end
 
-      // a read waits at most the stated bound, unless training shares the banks
-      bound = (model.pending.size() == 0 && !model.invalidate_pending) ? BTB_BOUND : BTB_BOUND + 16;
-      if (btb_queue[p].size() > 0 && cycle - btb_queue[p][0].accepted == bound)
-        fail($sformatf("btb%0d read of %h accepted in cycle %0d not answered within %0d cycles",
-                       p, btb_queue[p][0].index, btb_queue[p][0].accepted, bound));
+      // every read within its bound, the longer one if training shared its wait
+      for (int i = 0; i < btb_queue[p].size(); i++) begin
+        btb_queue[p][i].training |= training;
+        bound = btb_queue[p][i].training ? BTB_BOUND_TRAINING : BTB_BOUND;
+        if (!btb_queue[p][i].late && cycle - btb_queue[p][i].accepted >= bound) begin
+          btb_queue[p][i].late = 1'b1;
+          fail($sformatf("btb%0d read of %h accepted in cycle %0d not answered within %0d cycles",
+                         p, btb_queue[p][i].index, btb_queue[p][i].accepted, bound));
+        end
+      end
 
       if (btb_req_valid[p] && btb_req_ready[p]) begin
         if (!sweep_done)
@@ -951,13 +1022,48 @@ module hortensia_itp_tb;
         read.accepted = cycle;
         read.lo       = entries_done_by(8);
         read.start    = cycle + 1;
+        read.training = training;
+        read.late     = 1'b0;
         btb_queue[p].push_back(read);
+        if (btb_script[p].size() > 0) begin
+          void'(btb_script[p].pop_front());
+          btb_script_accepted[p] = cycle;
+        end
         if (window_on)
           window_btb_reads++;
       end
     end
 
     explain_btb_waits();
+  endtask
+
+  // Of two reads that present other rows of one bank, the one that has
+  // waited longer goes first, and btb0 on a tie. A read that queued behind
+  // its own port's earlier read is left out, since the ports do not show
+  // when its wait began, and so is a read that shared the row of the
+  // prediction at F3.
+  task automatic check_btb_order(bit port, btb_read_t read, int grant);
+    btb_read_t other;
+    int        slot;
+    if (read.start != read.accepted + 1 || btb_queue[!port].size() == 0)
+      return;
+    other = btb_queue[!port][0];
+    if (other.start != other.accepted + 1 || other.start > grant)
+      return;
+    if (other.index[10:8] != read.index[10:8] || other.index[7:0] == read.index[7:0])
+      return;
+    slot = grant & 63;
+    if (f3_cycle[slot] == grant) begin
+      if (!f3_filled[slot] || f3_any[slot])
+        return;
+      for (int k = 0; k < f3_count[slot]; k++)
+        if (f3_index[slot][k] == read.index)
+          return;
+    end
+    order_checks++;
+    if (other.start < read.start || (other.start == read.start && port))
+      fail($sformatf("btb%0d read of %h, at the banks from cycle %0d, granted in cycle %0d ahead of btb%0d read of %h at the banks from cycle %0d",
+                     port, read.index, read.start, grant, !port, other.index, other.start));
   endtask
 
   // A read that was not granted in its first B1 cycle must have met the
@@ -1225,8 +1331,10 @@ module hortensia_itp_tb;
     fetch_percent     = 100;
     fetch_gap         = '{0, 0};
     fetch_stop        = '{1 << 30, 1 << 30};
+    fetch_insist      = 1'b0;
     rsp_ready_percent = 100;
     update_on         = 1'b1;
+    update_hold       = '{1'b0, 1'b0};
     update_delay_min  = 0;
     update_delay_max  = 0;
     update_order      = 0;
@@ -1361,10 +1469,42 @@ module hortensia_itp_tb;
     fetch_stop[thread] = 1 << 30;
     fetch_mode         = thread ? 3 : 2;
     fetch_on           = 1'b1;
-    for (int wait_count = 0; wait_count < 4000 && position[thread] < list.size(); wait_count++)
+    for (int wait_count = 0; wait_count < 4000 && !line_finished(thread); wait_count++)
       @(posedge clk);
     drain(4000);
   endtask
+
+  function automatic int thread_in_flight(bit thread);
+    int count;
+    count = 0;
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].thread == thread)
+        count++;
+    return count;
+  endfunction
+
+  // no request, unresolved branch or update of the thread left
+  function automatic bit thread_quiet(bit thread);
+    if (thread_in_flight(thread) > 0)
+      return 1'b0;
+    foreach (branches[i])
+      if (branches[i].thread == thread)
+        return 1'b0;
+    foreach (update_inject[i])
+      if (update_inject[i].thread == thread)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A mispredict sends fetch back, so a line is done only when its last
+  // branch has been resolved on the path.
+  function automatic bit line_finished(bit thread);
+    return position[thread] >= program_pc[thread].size() && thread_quiet(thread);
+  endfunction
+
+  function automatic bit thread_settled(bit thread);
+    return model.threads[thread].live_slow() == 0 && position[thread] >= fetch_stop[thread] && thread_quiet(thread);
+  endfunction
 
   // Every variable is set here, because gate-level runs start the bench
   // from random values.
@@ -1389,6 +1529,7 @@ module hortensia_itp_tb;
     drive_fetch_position  = 0;
     drive_update_valid    = 1'b0;
     drive_update          = '{default: '0};
+    drive_injected        = 1'b0;
     drive_update_position = -1;
     repairs_seen          = 0;
     updates_applied       = 0;
@@ -1397,6 +1538,13 @@ module hortensia_itp_tb;
     btb_ready_unexplained = '{0, 0};
     last_btb_delay        = -100;
     btb_max_latency       = 0;
+    btb_script_accepted   = '{0, 0};
+    log_btb               = 1'b0;
+    btb_waits_training    = 0;
+    btb_reads_training    = 0;
+    order_checks          = 0;
+    log_stalls            = 1'b0;
+    refused               = '{0, 0};
     done_floor            = -1;
     departed_at           = '{default: 0};
     window_on             = 1'b0;
@@ -1635,6 +1783,184 @@ module hortensia_itp_tb;
       if (!reference[i][48])
         fail("replayed loop has a branch that never hits");
     check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // ring: a repair at the head with 18 checkpoints live
+  // ----------------------------------------------------------------------
+
+  // A thread is brought to 18 live checkpoints, the oldest (c) at a chosen
+  // ring entry, while a 19th request waits on the port. The branch at c is
+  // one the tables have never seen, so it misses, and its mispredict with a
+  // new target restarts the path. Predictions c+1 to c+3 must then hit
+  // their trained loop targets, since the first two hash the histories
+  // kept in entries c-2 and c-1. A wrong-path history written into those
+  // entries would hold the miss at c and give an untrained context.
+
+  task automatic test_ring();
+    bit [7:0] sets[$] = '{8'h1D, 8'h2E, 8'h3F, 8'h4A, 8'h5B, 8'h6C};
+
+    reset_block();
+    default_knobs();
+    make_loop(0, 11, sets);
+    make_loop(1, 13, sets);
+    unroll_loop(0, 20000);
+    unroll_loop(1, 20000);
+    warm_loops(6000);
+
+    // thread 0 alone, c inside the ring and at the wrap
+    fetch_mode = 2;
+    ring_pass('{1'b1, 1'b0}, '{7, 0});
+    ring_pass('{1'b1, 1'b0}, '{1, 0});
+    ring_pass('{1'b1, 1'b0}, '{18, 0});
+
+    // thread 1 alone
+    fetch_mode = 3;
+    ring_pass('{1'b0, 1'b1}, '{0, 19});
+    ring_pass('{1'b0, 1'b1}, '{0, 2});
+
+    // the other thread fetching and resolving meanwhile
+    fetch_mode = 0;
+    ring_pass('{1'b1, 1'b0}, '{0, 0});
+    ring_pass('{1'b0, 1'b1}, '{0, 17});
+
+    // both threads at the limit, repaired in consecutive cycles
+    ring_pass('{1'b1, 1'b1}, '{12, 5});
+
+    drain(3000);
+    check_counters();
+  endtask
+
+  // the loop written out as a line, so that one visit can be changed
+  task automatic unroll_loop(bit thread, int length);
+    bit [47:0] pcs[$];
+    bit [47:0] targets[$];
+    pcs     = program_pc[thread];
+    targets = program_target[thread];
+    clear_program(thread);
+    program_loop[thread] = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      program_pc[thread].push_back(pcs[i % pcs.size()]);
+      program_target[thread].push_back(targets[i % targets.size()]);
+    end
+  endtask
+
+  // stop a thread with every checkpoint resolved and its next one at entry
+  task automatic park_thread(bit thread, int entry);
+    int start;
+    int ahead;
+    start              = cycle;
+    fetch_stop[thread] = position[thread];
+    forever begin
+      while (cycle - start < 2000 && !thread_settled(thread))
+        @(posedge clk);
+      ahead = (entry - model.threads[thread].tail % CHECKPOINTS + CHECKPOINTS) % CHECKPOINTS;
+      if (ahead == 0 || cycle - start >= 2000)
+        break;
+      fetch_stop[thread] = position[thread] + ahead;
+      wait_cycles(2);
+    end
+    if (cycle - start >= 2000)
+      fail($sformatf("bench: thread %0d not parked at checkpoint %0d", thread, entry));
+  endtask
+
+  task automatic ring_pass(bit active[2], int entries[2]);
+    int        refused_before[2];
+    int        head_position[2];
+    int        repairs_expected;
+    int        start;
+    bit        full;
+    bit        found;
+
+    // park each thread with a new branch and target at c
+    for (int t = 0; t < 2; t++)
+      if (active[t]) begin
+        park_thread(t, entries[t]);
+        head_position[t]                    = position[t];
+        program_pc[t][head_position[t]]     = random_pc();
+        program_target[t][head_position[t]] = target_in_set(8'hC0 + 8'(t), {random32(), 8'(random32())});
+      end
+
+    // fill the rings while the updates of those threads wait
+    for (int t = 0; t < 2; t++)
+      if (active[t]) begin
+        update_hold[t] = 1'b1;
+        fetch_stop[t]  = 1 << 30;
+      end
+    fetch_insist = 1'b1;
+    start        = cycle;
+    do begin
+      @(posedge clk);
+      full = 1'b1;
+      for (int t = 0; t < 2; t++)
+        if (active[t] && (model.threads[t].live() < LIVE_LIMIT || thread_in_flight(t) > 0))
+          full = 1'b0;
+    end while (!full && cycle - start < 300);
+
+    // a 19th request stays on the port
+    refused_before = refused;
+    wait_cycles(24);
+    for (int t = 0; t < 2; t++)
+      if (active[t]) begin
+        if (model.threads[t].live() != LIVE_LIMIT)
+          fail($sformatf("thread %0d took %0d checkpoints with no update, expected %0d",
+                         t, model.threads[t].live(), LIVE_LIMIT));
+        if (refused[t] - refused_before[t] < 8)
+          fail($sformatf("bench: request of thread %0d held on the port in only %0d cycles",
+                         t, refused[t] - refused_before[t]));
+        $display("note: thread %0d with checkpoints %0d to %0d live refused a request in %0d cycles",
+                 t, entries[t], (entries[t] + LIVE_LIMIT - 1) % CHECKPOINTS, refused[t] - refused_before[t]);
+      end
+
+    // mispredict at the head of each ring
+    response_log.delete();
+    log_responses    = 1'b1;
+    repairs_expected = repairs_seen;
+    for (int t = 0; t < 2; t++)
+      if (active[t]) begin
+        update_inject.push_back('{t, 5'(entries[t]), 1'b1, 1'b1, 48'h0, program_target[t][head_position[t]]});
+        repairs_expected++;
+      end
+    start = cycle;
+    while (repairs_seen < repairs_expected && cycle - start < 100)
+      @(posedge clk);
+    fetch_insist = 1'b0;
+    update_hold  = '{1'b0, 1'b0};
+
+    // predictions c+1 to c+3 on the repaired path
+    start = cycle;
+    while (cycle - start < 200) begin
+      @(posedge clk);
+      found = 1'b1;
+      for (int t = 0; t < 2; t++)
+        if (active[t] && logged_at(t, head_position[t] + 3) < 0)
+          found = 1'b0;
+      if (found)
+        break;
+    end
+    for (int t = 0; t < 2; t++)
+      if (active[t])
+        for (int k = 1; k <= 3; k++)
+          check_logged(t, head_position[t] + k, $sformatf("c+%0d after the repair at checkpoint %0d", k, entries[t]));
+    log_responses = 1'b0;
+    warm_loops(4000);
+  endtask
+
+  function automatic int logged_at(bit thread, int where);
+    foreach (response_log[i])
+      if (response_log[i].thread == thread && response_log[i].position == where)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic check_logged(bit thread, int where, string what);
+    int i;
+    i = logged_at(thread, where);
+    if (i < 0)
+      fail($sformatf("thread %0d prediction %s never responded", thread, what));
+    else if (!response_log[i].hit || response_log[i].target != program_target_at(thread, where))
+      fail($sformatf("thread %0d prediction %s: hit %b target %h, expected a hit on %h", thread, what,
+                     response_log[i].hit, response_log[i].target, program_target_at(thread, where)));
   endtask
 
   // ----------------------------------------------------------------------
@@ -2257,8 +2583,8 @@ module hortensia_itp_tb;
 
   // Predictions hit bank 3 every cycle while both ports read bank 3, in and
   // out of step, then shared rows, then port against port. Every read must
-  // answer within nine cycles (L5) and any wait must have a conflict
-  // behind it. The priority order among competitors is not checked.
+  // answer within nine cycles (L5), any wait must have a conflict behind
+  // it, and the order between the ports is checked on every answer.
 
   task automatic test_conflicts();
     bit [7:0] sets[$] = '{8'h10, 8'h20, 8'h30, 8'h40};
@@ -2327,6 +2653,358 @@ module hortensia_itp_tb;
       drain(200);
     end
     check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // arbitration: the port that has waited longer goes first
+  // ----------------------------------------------------------------------
+
+  // Predictions hit bank 3 every cycle. One port reads another row of bank
+  // 3 in cycle A and loses twice, and the other port's read of a third row
+  // is accepted in A to A+6, so up to A+5 both wait when the first port's
+  // bubble frees the bank. The read accepted first must be answered first,
+  // btb0 on a tie. The worst case of specification 2.6 with read slots
+  // around the acceptance follows.
+
+  task automatic test_arbitration();
+    bit [7:0] sets[$] = '{8'h10, 8'h20, 8'h30, 8'h40};
+    int       seen[2][7];
+
+    reset_block();
+    default_knobs();
+    fill_sets(1, sets, 3);
+    default_knobs();
+    make_loop(0, 4, sets);
+    make_loop(1, 4, sets);
+    program_target[1] = program_target[0];
+    warm_loops(6000);
+
+    // every offset, with each port first
+    foreach (seen[first, offset])
+      seen[first][offset] = 0;
+    for (int first = 1; first >= 0; first--)
+      for (int offset = 0; offset <= 6; offset++)
+        race_pair(first, offset, seen);
+    for (int first = 1; first >= 0; first--)
+      for (int offset = 1; offset <= 6; offset++)
+        if (seen[first][offset] == 0)
+          fail($sformatf("bench: no btb%0d read accepted %0d cycles after a btb%0d read", !first, offset, first));
+    if (seen[0][0] + seen[1][0] == 0)
+      fail("bench: no pair of reads accepted in one cycle");
+
+    slot_worst_case();
+    drain(2000);
+    check_counters();
+  endtask
+
+  // wake after the cycle count has moved and before the inputs change
+  task automatic next_cycle();
+    @(posedge clk);
+    #(period_ns * 0.1);
+  endtask
+
+  task automatic race_pair(bit first, int offset, ref int seen[2][7]);
+    btb_answer_t answer[2];
+    bit [10:0]   index[2];
+    int          start;
+    int          apart;
+    bit          earlier;
+
+    start = cycle;
+    while (btb_queue[0].size() + btb_queue[1].size() > 0 && cycle - start < 100)
+      next_cycle();
+    if (cycle - start >= 100) begin
+      fail("BTB reads still unanswered after 100 cycles");
+      return;
+    end
+    wait_cycles(3);
+    next_cycle();
+    index[first]  = {3'd3, 8'h50 + 8'(offset)};
+    index[!first] = {3'd3, 8'h60 + 8'(offset)};
+    btb_answers.delete();
+    log_btb = 1'b1;
+    if (offset == 0) begin
+      btb_script[0].push_back('{cycle + 1, index[0]});
+      btb_script[1].push_back('{cycle + 1, index[1]});
+    end else begin
+      btb_script[first].push_back('{cycle + 1, index[first]});
+      start = cycle;
+      while (btb_script[first].size() > 0 && cycle - start < 50)
+        next_cycle();
+      btb_script[!first].push_back('{btb_script_accepted[first] + offset, index[!first]});
+    end
+    start = cycle;
+    while (btb_answers.size() < 2 && cycle - start < 60)
+      next_cycle();
+    log_btb = 1'b0;
+    if (btb_answers.size() < 2) begin
+      fail($sformatf("bench: directed pair with btb%0d first and offset %0d not answered", first, offset));
+      btb_script[0].delete();
+      btb_script[1].delete();
+      return;
+    end
+
+    foreach (btb_answers[i])
+      answer[btb_answers[i].port] = btb_answers[i];
+    apart = answer[!first].accepted - answer[first].accepted;
+    if (apart >= 0 && apart <= 6)
+      seen[first][apart]++;
+    $display("note: btb%0d accepted in A, btb%0d in A+%0d: answered after %0d and %0d cycles", first, !first,
+             apart, answer[first].answered - answer[first].accepted, answer[!first].answered - answer[!first].accepted);
+    if (answer[first].grant < answer[first].start + 2)
+      fail($sformatf("bench: btb%0d read of %h lost fewer than two cycles to predictions", first, index[first]));
+
+    // of two reads that both waited, the earlier is answered no later
+    if (answer[0].grant > answer[0].start && answer[1].grant > answer[1].start) begin
+      earlier = answer[1].accepted < answer[0].accepted;
+      if (answer[earlier].answered > answer[!earlier].answered)
+        fail($sformatf("btb%0d read accepted in cycle %0d answered in cycle %0d, after btb%0d read accepted in cycle %0d and answered in cycle %0d",
+                       earlier, answer[earlier].accepted, answer[earlier].answered,
+                       !earlier, answer[!earlier].accepted, answer[!earlier].answered));
+    end
+  endtask
+
+  // Four queue entries enter the engine in consecutive cycles, so their
+  // read slots take F0 in four cycles in a row, and both ports are
+  // accepted on bank 3 around the first of them. Reads accepted in the
+  // cycle after the first read slot are the second table of specification
+  // 2.6, which gives btb1 13 cycles.
+  task automatic slot_worst_case();
+    bit [7:0] sets[$] = '{8'h81, 8'h92, 8'hA3, 8'hB4};
+    int       lead;
+    int       worst;
+    int       sent;
+    int       accepted_at;
+    int       latency[2];
+    int       offset[2];
+    string    stalls;
+
+    // thread 1 on a line of branches that all miss and all train
+    fetch_stop[1] = position[1];
+    for (int wait_count = 0; wait_count < 1000 && !thread_settled(1); wait_count++)
+      next_cycle();
+    make_line(1, 64, sets);
+    fetch_stop[1]  = 0;
+    update_hold[1] = 1'b1;
+    lead           = 0;
+    worst          = 0;
+
+    for (int attempt = 0; attempt <= 6; attempt++) begin
+      take_branches(1, (attempt == 0) ? 1 : 4);
+
+      // updates on the port from this cycle on, one a cycle
+      next_cycle();
+      stall_cycles.delete();
+      update_cycles.delete();
+      log_stalls = 1'b1;
+      sent       = cycle;
+      foreach (branches[i])
+        if (branches[i].thread == 1'b1)
+          update_inject.push_back('{1'b1, branches[i].checkpoint, 1'b1, 1'b0, 48'h0, branches[i].actual});
+
+      // the first pass finds the cycles from an update to its read slot
+      if (attempt == 0) begin
+        wait_cycles(20);
+        log_stalls = 1'b0;
+        if (update_cycles.size() != 1 || update_cycles[0] != sent || stall_cycles.size() == 0) begin
+          fail("bench: no read slot seen after a queued update");
+          break;
+        end
+        lead = stall_cycles[0] - sent;
+        $display("note: a queued update on the port in cycle U takes a read slot at F0 in U+%0d", lead);
+        continue;
+      end
+
+      // both ports on bank 3, accepted one cycle before to four after the first read slot
+      accepted_at = sent + lead + attempt - 2;
+      btb_answers.delete();
+      log_btb = 1'b1;
+      btb_script[0].push_back('{accepted_at, {3'd3, 8'h70}});
+      btb_script[1].push_back('{accepted_at, {3'd3, 8'h71}});
+      for (int wait_count = 0; wait_count < 100 && btb_answers.size() < 2; wait_count++)
+        next_cycle();
+      log_btb    = 1'b0;
+      log_stalls = 1'b0;
+      if (btb_answers.size() < 2) begin
+        fail("bench: reads beside the read slots not answered in 100 cycles");
+        break;
+      end
+      if (update_cycles.size() != 4 || update_cycles[0] != sent || update_cycles[3] != sent + 3)
+        fail("bench: the four updates were not on the port in consecutive cycles");
+      stalls = "";
+      foreach (stall_cycles[i])
+        stalls = {stalls, $sformatf(" %0d", stall_cycles[i] - sent - lead)};
+      foreach (btb_answers[i]) begin
+        latency[btb_answers[i].port] = btb_answers[i].answered - btb_answers[i].accepted;
+        offset[btb_answers[i].port]  = btb_answers[i].accepted - sent - lead;
+      end
+      $display("note: btb0 and btb1 accepted %0d and %0d cycles after the first read slot at F0, answered after %0d and %0d cycles; both fetch ready bits low at offsets%s",
+               offset[0], offset[1], latency[0], latency[1], stalls);
+      for (int p = 0; p < 2; p++)
+        if (latency[p] > worst)
+          worst = latency[p];
+    end
+    update_hold[1] = 1'b0;
+    $display("note: longest BTB read with read slots around its acceptance: %0d cycles", worst);
+  endtask
+
+  // a number of further branches of a thread, answered and not yet updated
+  task automatic take_branches(bit thread, int count);
+    int start;
+    fetch_stop[thread] += count;
+    start = cycle;
+    while ((thread_in_flight(thread) > 0 || position[thread] < fetch_stop[thread]) && cycle - start < 200)
+      next_cycle();
+    if (cycle - start >= 200)
+      fail($sformatf("bench: thread %0d did not take %0d branches", thread, count));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // slots: waiting BTB reads meet table slots
+  // ----------------------------------------------------------------------
+
+  // Predictions hit bank 5 every cycle while both ports read other rows of
+  // bank 5, so their reads wait, and training installs new targets into
+  // bank 5, raises the hysteresis of bank-5 entries and fails allocations
+  // in full sets. A slot always wins the banks, so no training write may be
+  // lost: afterwards every entry of the touched sets is read back and must
+  // equal the model.
+
+  task automatic test_slots();
+    bit [7:0]   loop_sets[$]    = '{8'h51, 8'h52, 8'h53};
+    bit [7:0]   install_sets[$] = '{8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66};
+    bit [7:0]   full_sets[$]    = '{8'h71, 8'h72, 8'h73};
+    bit [7:0]   touched[$];
+    bit [47:0]  fillers[$];
+    bit [47:0]  installs[$];
+    bit [47:0]  stream[$];
+    store_set_t content;
+    int         allocations_before;
+    int         fails_before;
+
+    reset_block();
+    default_knobs();
+
+    // ways 0 to 4 taken in the loop and install sets, all eight at hysteresis 2 in the full sets
+    fill_sets(1, loop_sets, 5);
+    fill_sets(1, install_sets, 5);
+    foreach (full_sets[s])
+      for (int w = 0; w < STORE_WAYS; w++)
+        fillers.push_back(target_in_set(full_sets[s], {random32(), 8'(random32())}));
+    train_targets(1, fillers);
+    train_targets(1, fillers);
+
+    // thread 0 loops on way 5 of the loop sets
+    default_knobs();
+    make_loop(0, 6, loop_sets);
+    fetch_mode = 2;
+    warm_loops(6000);
+
+    // installs, then raises of the same targets; two failures, then an install, in each full set
+    foreach (install_sets[s])
+      installs.push_back(target_in_set(install_sets[s], {random32(), 8'(random32())}));
+    for (int round = 0; round < 3; round++) begin
+      foreach (installs[i])
+        stream.push_back(installs[i]);
+      foreach (full_sets[s])
+        stream.push_back(target_in_set(full_sets[s], {random32(), 8'(random32())}));
+      stream.push_back(program_target[0][round]);
+    end
+    clear_program(1);
+    program_loop[1] = 1'b0;
+    foreach (stream[i]) begin
+      program_pc[1].push_back(random_pc());
+      program_target[1].push_back(stream[i]);
+    end
+
+    // training beside bank-5 predictions and reads that wait
+    allocations_before = model.allocations;
+    fails_before       = model.alloc_fails;
+    btb_waits_training = 0;
+    btb_reads_training = 0;
+    btb_max_latency    = 0;
+    report_correct     = 1'b1;
+    fetch_mode         = 0;
+    fetch_gap[1]       = 24;
+    btb_banks          = '{8'h20, 8'h20};
+    btb_rows           = {install_sets, full_sets, 8'h05, 8'hF0};
+    btb_on             = '{1'b1, 1'b1};
+    fetch_on           = 1'b1;
+    for (int wait_count = 0; wait_count < 4000 && !line_finished(1); wait_count++)
+      @(posedge clk);
+    wait_cycles(100);
+    drain(3000);
+    $display("note: %0d of %0d BTB reads that met pending training waited more than 3 cycles; longest read %0d cycles",
+             btb_waits_training, btb_reads_training, btb_max_latency);
+    if (btb_waits_training == 0)
+      fail("bench: no BTB read waited while training was pending");
+    if (model.allocations - allocations_before != install_sets.size() + full_sets.size() ||
+        model.alloc_fails - fails_before != 2 * full_sets.size())
+      fail($sformatf("bench: %0d installs and %0d failed allocations in the model, expected %0d and %0d",
+                     model.allocations - allocations_before, model.alloc_fails - fails_before,
+                     install_sets.size() + full_sets.size(), 2 * full_sets.size()));
+    foreach (install_sets[s]) begin
+      content = model.tables.store_set(install_sets[s]);
+      if (content[5].target != installs[s] || content[5].hysteresis != 2'd3)
+        fail($sformatf("bench: way 5 of store set %h is not the raised install", install_sets[s]));
+    end
+    check_counters();
+
+    // every way of the touched sets, with nothing left to train
+    touched = {loop_sets, install_sets, full_sets};
+    read_sets_exactly(touched);
+    check_counters();
+  endtask
+
+  // a straight line of branches to the given targets, on one thread
+  task automatic train_targets(bit thread, bit [47:0] targets[$]);
+    clear_program(thread);
+    program_loop[thread] = 1'b0;
+    foreach (targets[i]) begin
+      program_pc[thread].push_back(random_pc());
+      program_target[thread].push_back(targets[i]);
+    end
+    fetch_stop[thread] = 1 << 30;
+    fetch_mode         = thread ? 3 : 2;
+    fetch_on           = 1'b1;
+    for (int wait_count = 0; wait_count < 4000 && !line_finished(thread); wait_count++)
+      @(posedge clk);
+    drain(4000);
+  endtask
+
+  // every way of the given store sets through the BTB ports, compared with
+  // the newest content of the model
+  task automatic read_sets_exactly(bit [7:0] sets[$]);
+    store_set_t content;
+    int         expected;
+    int         start;
+    bit [7:0]   set;
+    bit [2:0]   way;
+
+    btb_answers.delete();
+    log_btb  = 1'b1;
+    expected = 0;
+    foreach (sets[s])
+      for (int w = 0; w < STORE_WAYS; w++) begin
+        btb_script[w % 2].push_back('{0, {3'(w), sets[s]}});
+        expected++;
+      end
+    start = cycle;
+    while (btb_answers.size() < expected && cycle - start < 2000)
+      @(posedge clk);
+    log_btb = 1'b0;
+    if (btb_answers.size() < expected)
+      fail($sformatf("bench: %0d of %0d read-back reads answered", btb_answers.size(), expected));
+    foreach (btb_answers[i]) begin
+      set     = btb_answers[i].index[7:0];
+      way     = btb_answers[i].index[10:8];
+      content = model.tables.store_set(set);
+      if (model.tables.store_unknown[set] || model.pending.size() > 0)
+        fail($sformatf("bench: store set %h read back while its content is not known exactly", set));
+      else if (btb_answers[i].target != content[way].target)
+        fail($sformatf("store set %h way %0d reads %h after training, the model holds %h",
+                       set, way, btb_answers[i].target, content[way].target));
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -2554,6 +3232,26 @@ module hortensia_itp_tb;
   // Main
   // ======================================================================
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "redirect":    test_redirect();
+      "ring":        test_ring();
+      "training":    test_training();
+      "updates":     test_updates();
+      "enable":      test_enable();
+      "resets":      test_resets();
+      "conflicts":   test_conflicts();
+      "arbitration": test_arbitration();
+      "slots":       test_slots();
+      "apb":         test_apb();
+      "sweep":       test_sweep();
+      "random":      test_random();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
@@ -2600,22 +3298,20 @@ module hortensia_itp_tb;
     default_knobs();
     started = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "idle":     test_idle();
-      "redirect": test_redirect();
-      "training": test_training();
-      "updates":  test_updates();
-      "enable":   test_enable();
-      "resets":   test_resets();
-      "conflicts": test_conflicts();
-      "apb":      test_apb();
-      "sweep":    test_sweep();
-      "random":   test_random();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests joined by + run one after another, each from its own reset
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name.getc(i) == "+") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
 
     wait_cycles(10);
+    if (order_checks > 0)
+      $display("note: %0d BTB reads granted while the other port waited on their bank, order checked", order_checks);
     if (btb_ready_unexplained[0] + btb_ready_unexplained[1] > 0)
       $display("note: BTB ready low with no waiting read of its port in %0d and %0d quiet cycles",
                btb_ready_unexplained[0], btb_ready_unexplained[1]);
