@@ -52,3 +52,39 @@ fourstate-case:
 	 fi
 	@grep -q '^FOURSTATE FAIL' $(FOURSTATE_CASE)/sim.log || { tail -20 $(FOURSTATE_CASE)/sim.log; exit 1; }
 	@echo "case fourstate: failed as it should"
+
+# ----------------------------------------------------------------------
+# Directed bench runs on bad inputs
+# ----------------------------------------------------------------------
+
+# Each patch in tests/cases/bench/ breaks, in a copy of rtl/, the rule
+# that the bench run of the same name checks, and that run must fail.
+# The bench comes first in the file list, so the cell models' timescale
+# does not reach it.
+BENCH_CASES     := ring arbitration slots
+BENCH_CASES_DIR := build/bench-cases
+
+.PHONY: bench-cases $(BENCH_CASES:%=bench-case-%)
+bench-cases: $(BENCH_CASES:%=bench-case-%)
+
+$(BENCH_CASES:%=bench-case-%): bench-case-%: tests/cases/bench/%.patch
+	@rm -rf $(BENCH_CASES_DIR)/$*
+	@mkdir -p $(BENCH_CASES_DIR)/$*
+	cp -r rtl $(BENCH_CASES_DIR)/$*/rtl
+	patch -p1 --batch --forward --silent -d $(BENCH_CASES_DIR)/$*/rtl < $<
+	@{ echo tb/itp_model_pkg.sv; \
+	   echo tb/hortensia_itp_tb.sv; \
+	   echo tb/fakeram_256x128.sv; \
+	   echo tb/fakeram_256x64.sv; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	     | sed 's|^rtl/|$(BENCH_CASES_DIR)/$*/rtl/|'; \
+	   echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(BENCH_CASES_DIR)/$*/files.f
+	$(SIM) sim -f $(BENCH_CASES_DIR)/$*/files.f --top hortensia_itp_tb --seed $(SIM_SEED) -nospecify \
+	  --timescale 1ns/1ps --threads 1 --build-threads 4 +test=$* +period_ns=1.176 \
+	  > $(BENCH_CASES_DIR)/$*/sim.log 2>&1 || { tail -20 $(BENCH_CASES_DIR)/$*/sim.log; exit 1; }
+	@if grep -q '^BENCH PASS' $(BENCH_CASES_DIR)/$*/sim.log; then \
+	   echo "bench run test=$* passed with tests/cases/bench/$*.patch"; exit 1; \
+	 fi
+	@grep -q '^BENCH FAIL' $(BENCH_CASES_DIR)/$*/sim.log || { tail -20 $(BENCH_CASES_DIR)/$*/sim.log; exit 1; }
+	@grep -m 3 '^BENCH FAIL' $(BENCH_CASES_DIR)/$*/sim.log
+	@echo "case $*: failed as it should"
