@@ -135,6 +135,7 @@ test:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) check-cases
+	$(MAKE) bench-cases
 
 ci:
 	.ci/run
@@ -147,7 +148,7 @@ signoff:
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) | tee build/signoff/$(DESIGN).txt || status=1; \
-	$(MAKE) -k fourstate fourstate-case check check-cases final-checks final-check-cases || status=1; \
+	$(MAKE) -k fourstate fourstate-case bench-cases check check-cases final-checks final-check-cases || status=1; \
 	exit $$status
 
 clean-layout:
