@@ -185,3 +185,40 @@ S2   medium    Predictions on bank 3 every cycle, btb1   The port that has waite
                of nine cycles. Repeated btb0 reads
                could starve btb1.
 ===  ========  ========================================  ====================================  ======================
+
+5. Second review
+================
+
+A second review of the architecture, again by reading only, raised the
+three cases below. Each held for the architecture as reviewed. The first
+two had already been fixed as S1 and S2, and the third was settled in the
+specification, where the design already behaved as required. Each case
+now has a directed testbench run, and each run was seen to fail on a copy
+of the RTL with the rule removed (make bench-cases).
+
+===  ========  ========================================  ====================================  ======================
+ID   Severity  Failing case                              Fix                                   Covered by
+===  ========  ========================================  ====================================  ======================
+V1   high      With 20 checkpoints live, oldest c in     As S1. At most 18 checkpoints of a    test=ring, part of
+               entry 5, wrong-path predictions c+18 and  thread are live, so the two entries   run redirect+ring
+               c+19 reused entries 3 and 4, which held   behind the head are never
+               c-2 and c-1. After a mispredict at c,     reallocated (interface
+               predictions c+1 and c+2 hashed            specification 4.2).
+               wrong-path histories and trained the
+               wrong entries.
+
+V2   medium    Predictions on bank 3 every cycle. btb1   As S2. The port that has waited       test=arbitration,
+               lost in cycles 1 and 2, btb0 was          longer goes first, and btb0 only      part of run
+               accepted in cycle 4 and lost once. Both   breaks a tie (interface               conflicts+arbitration+
+               had waited in cycle 6, when btb1's        specification 6.2).                   slots
+               bubble arrived, and the rule "then
+               btb0" gave btb0 the bank, so btb1 had
+               no bound.
+
+V3   high      A btb0 read lost bank 5 to a prediction   A slot holds all eight banks and      test=slots, part of
+               and met a training slot in the next       always wins. A waiting read keeps     run conflicts+
+               cycle. The arbitration order had no       its request through it, and the       arbitration+slots
+               entry for slots, so the read could take   bound with training slots, 13
+               bank 5 and drop an install or make a      cycles, is derived (specification
+               read slot compare the wrong row.          2.5 and 2.6).
+===  ========  ========================================  ====================================  ======================

@@ -326,14 +326,23 @@ A read accepted in cycle A without a bank conflict gives
 6.2 Bank conflicts
 ------------------
 
-A prediction, btb0 and btb1 meet at the banks in one cycle. Reads of one
-bank and one row share the read. Otherwise the prediction is served
-first, then the BTB port that has waited longer, then btb0, then btb1. A
-port that loses keeps its request and holds ``btbN_req_ready`` low. A
-port that loses twice has one F0 bubble inserted for it, which reaches
-the banks three cycles later. With no table slot in the way, a BTB read
-therefore completes within nine cycles of its acceptance, even with both
-ports and a prediction every cycle on one bank.
+A table slot, a prediction, btb0 and btb1 meet at the banks in one
+cycle. A table slot holds all eight banks and is always served. Among
+the others, reads of one bank and one row share the read. Otherwise the
+prediction is served first, then the BTB port that has waited longer,
+then btb0, then btb1. A port that loses, to a slot or to another read,
+keeps its request and holds ``btbN_req_ready`` low. A port that loses
+twice has one F0 bubble inserted for it, which reaches the banks three
+cycles later. With no table slot in the way, a BTB read therefore
+completes within nine cycles of its acceptance, even with both ports and
+a prediction every cycle on one bank. When a queue entry's read or write
+slot reaches the banks while the read waits, it completes within 13
+cycles.
+
+A read starts to wait in the first cycle in which it is presented to the
+banks and not granted. A read presented in the cycle after its
+acceptance starts to wait then. A read held behind its own port's earlier
+read is first presented in the cycle after that read's grant.
 
 ``btbN_req_ready`` is also low in cycle X when the read that the port
 presents to the banks in cycle X is on the bank of the prediction then
@@ -349,11 +358,13 @@ Training and the sweep take the tables through slots. A slot is a cycle
 in which no fetch request is accepted, and it holds the ITT for one cycle
 and all eight banks for one cycle, two cycles later (F1 and F3). Each queue entry
 takes a read slot and a write slot. ``btbN_req_ready`` is low in the
-cycle before a slot reaches the banks, so a BTB read that reaches the
-banks in the cycle after its acceptance never meets a slot. A read
-accepted in the cycle in which the port's previous read lost its bank
-waits behind that read, and it can meet slots placed in the meantime. An entry whose ITT set or store set matches an older entry
-still in training waits for that entry's write slot.
+cycle before a slot reaches the banks, so a BTB read never meets a slot
+in the cycle after its acceptance. A read that then loses its bank, and
+a read accepted in the cycle in which the port's previous read lost its
+bank, can meet slots while they wait. The slot takes every bank, the
+waiting read keeps its request, and a slot's write or compare is never
+changed by it. An entry whose ITT set or store set matches an older
+entry still in training waits for that entry's write slot.
 
 6.4 Order of table writes and reads
 -----------------------------------
@@ -443,7 +454,7 @@ Offset Name           Domain Access Function
 ====== ============== ====== ====== =========================================
 0x000  CONTROL        pclk   RW     bit 0 ENABLE, reset 1
 0x004  COMMAND        clk    W      bit 0 INVALIDATE, write 1 to sweep; reads 0
-0x008  BARRIER        pclk   RO     reserved, reads zero, writes ignored
+0x008  BARRIER        pclk   RO     revision A0: reserved, reads zero
 0x00C  STATUS         clk    RW1C   bit 0 SWEEP_BUSY (RO), bit 1 UPDATE_ERROR
 0x010  PREDICTIONS    clk    RO     accepted fetch requests
 0x014  HITS           clk    RO     responses with fetch_rsp_hit
@@ -456,3 +467,32 @@ Offset Name           Domain Access Function
 ENABLE reaches ``clk`` through a two-flop synchronizer. While it reads
 0 in ``clk`` every prediction misses, updates still resolve and repair,
 and queue entries drain without training.
+
+8.3 BARRIER in revision B0
+--------------------------
+
+Revision B0 gives each thread a prediction barrier in the BARRIER word,
+with the fields below. Writes need ``apb_pprot[0]`` and byte 0, as for
+CONTROL, and the word completes with no wait state.
+
+====== ========== ====== ==============================================
+Bits   Name       Access Function
+====== ========== ====== ==============================================
+0      BARRIER0   RW     barrier of thread 0, reset 0 by presetn
+1      BARRIER1   RW     barrier of thread 1, reset 0 by presetn
+8      ACTIVE0    RO     barrier of thread 0 in force
+9      ACTIVE1    RO     barrier of thread 1 in force
+====== ========== ====== ==============================================
+
+BARRIERt reaches ``clk`` through a two-flop synchronizer. From then on
+every response of thread t has ``fetch_rsp_hit`` low and a zero target,
+as for a table miss, and it inserts zero bits into the history. Updates
+still resolve, repair and train. Let B be the ``clk`` cycle in which the
+synchronized bit rises. ACTIVEt reads 1 once every request accepted
+before B has left the response FIFO, plus the ``clk`` register and the
+two-flop synchronizer to ``pclk``. When BARRIERt is cleared, ACTIVEt
+falls once the cleared bit has reached ``clk`` and come back. BARRIERt
+must be set only while ACTIVEt reads 0, because ACTIVEt can still show
+the barrier before until then. ``rst_n`` alone keeps BARRIER, and ACTIVEt
+rises again once the ``clk`` side has left reset.
+

@@ -146,7 +146,9 @@ B3    The target is registered and presented with btbN_rsp_valid.
 
 A slot holds all eight banks when it reaches F3. The slot scheduler
 knows each slot three cycles ahead, so btbN_req_ready is low in the cycle
-before a slot reaches B1, and an accepted read does not meet a slot.
+before a slot reaches B1, and a read meets no slot in its first B1
+cycle. A read that has lost its bank and waits can meet slots, and it
+keeps its request through them (section 2.5).
 
 2.3 Update stages
 -----------------
@@ -174,9 +176,11 @@ upd_pc and the folds kept in the checkpoint, beside the repair logic.
 A slot is a bubble that the slot scheduler places at F0 by holding both
 bits of fetch_req_ready low for one cycle. The bubble reaches the ITT in
 F1 and all eight banks in F3, so a slot costs one cycle of predictions
-and one cycle of BTB reads. The scheduler places a bubble for a waiting
-BTB port first (section 2.5), then a write slot, then a read slot. During
-a sweep each cycle is a slot.
+and one cycle of BTB reads. A write slot is due exactly five cycles
+after its entry's read slot and never moves, so it goes first. The
+scheduler then places a bubble for a waiting BTB port (section 2.5), and
+a read slot only when no bubble is wanted. During a sweep each cycle is
+a slot.
 
 Each queue entry takes a read slot and a write slot. The engine is
 pipelined, so the next entry's read slot can follow in the next cycle.
@@ -211,13 +215,16 @@ entries leave without slots.
 ----------------
 
 Each bank is granted for one cycle in F3 and B1 to a slot, the
-prediction, btb0 or btb1. A slot holds all eight banks. Reads of one
-bank and one row share the read, and otherwise the order of interface
-specification section 6.2 applies. A port that loses keeps its request
-and holds its ready low. After its second loss the slot scheduler places
-a bubble for it at F0, which frees the bank three cycles later. Each
-bank gates its output with its owner, so the read tree of each consumer
-(prediction, btb0, btb1) is a plain OR.
+prediction, btb0 or btb1. A slot holds all eight banks and always wins,
+so a training write into a bank is never lost to a waiting read, and a
+read slot always compares the row that training addressed. Among the
+reads, those of one bank and one row share the read, and otherwise the
+order of interface specification section 6.2 applies. A port that loses,
+to a slot or to a read, keeps its request and holds its ready low. After
+its second loss the slot scheduler places a bubble for it at F0, which
+frees the bank three cycles later. Each bank gates its output with its
+owner, so the read tree of each consumer (prediction, btb0, btb1) is a
+plain OR.
 
 2.6 BTB wait under bank conflicts
 ---------------------------------
@@ -248,6 +255,42 @@ in interface specification section 6.2. When the ports are accepted in
 different cycles, the port that has waited longer takes the first free
 bank cycle, so a bubble placed for one port is never taken by a port that
 started waiting later, and each port still completes within nine cycles.
+
+Training slots lengthen the wait. The second table below repeats the
+case with read slots at F0 in cycles A-1 to A+2, the most that can lie
+there. A read slot at F0 in A-2 would reach the banks in A+1, so neither
+port would be ready in A, and from A+2 the wanted bubbles hold back
+further read slots. The four write slots of those entries are due at F0
+in A+4 to A+7 and go before any bubble, so the second bubble waits until
+A+8.
+
+======= ================ ================= ================= ==============
+Cycle   F3 on bank 3     btb0              btb1              F0
+======= ================ ================= ================= ==============
+A-1                                                          read slot
+A       prediction       accepted (B0)     accepted (B0)     read slot
+A+1     prediction       loses             loses             read slot
+A+2     read slot        loses again       loses again       read slot
+A+3     read slot        waits             waits             btb0 bubble
+A+4     read slot        waits             waits             write slot
+A+5     read slot        waits             waits             write slot
+A+6     btb0 bubble      granted (B1)      waits             write slot
+A+7     write slot       read (B2)         waits             write slot
+A+8     write slot       presented (B3)    waits             btb1 bubble
+A+9     write slot                         waits             request
+A+10    write slot                         waits             request
+A+11    btb1 bubble                        granted (B1)      request
+A+12    prediction                         read (B2)         request
+A+13    prediction                         presented (B3)    request
+======= ================ ================= ================= ==============
+
+btb1 completes after 13 cycles, the bound with training slots given in
+interface specification section 6.2. A port that starts waiting alone
+finds no write slot due in its bubble cycle, because that write slot's
+read slot would have reached the banks in the cycle after the port's
+acceptance. Its bubble is therefore placed at once, and it completes
+within eight cycles. The sweep never meets a waiting read, since it
+starts only when every accepted read has been answered.
 
 3. Storage
 ==========
@@ -764,27 +807,51 @@ with its patched RTL.
 13.1 ECO A
 ----------
 
-The repair inserts the fold of the resolved target XORed with the branch
-PC in place of the fold of the target. The F4 insertion is unchanged, so
-after ECO A a repaired history differs from the history of the same path
-predicted correctly. The registered update PC already feeds the training
-hash beside the repair logic, and the repair path keeps 60 ps of slack
-for the added XOR level. The change awaits performance-model approval
-from the core architects.
+The repair inserts ``fold8(T ^ {pc[47:2], 2'b00})`` in place of
+``fold8(T)``, where T is the resolved target and pc the branch PC of the
+update. The low two PC bits are ignored, as everywhere in the block. The
+F4 insertion is unchanged, so after ECO A a repaired history differs
+from the history of the same path predicted correctly. The registered
+update PC already feeds the training hash beside the repair logic, and
+the fold of the target has more than 600 ps of slack at SS, so the
+added XOR level costs no timing. The change awaits performance-model
+approval from the core architects.
+
+In the routed database the change is an XNOR gate for each PC bit from
+2 to 47, placed between the update target register and the repair fold,
+with the update PC register of the same bit as its second input. The
+target register keeps its other load, the U2 register of the training
+path. Where an inverter after the target register feeds both the fold
+and the U2 register, the fold's loads of that inverter get an XOR gate
+of their own, which gives 54 gates in all.
 
 13.2 ECO B
 ----------
 
-A barrier bit per thread is added in the BARRIER word, which revision A0
-reserves, and crosses to clk through a two-flop synchronizer. While it
-is set, the thread's hit is cleared after the tag compare in F2, and the
-forced miss behaves as a table miss. A status flag, synchronized back to
-pclk, is set once all responses predicted before the barrier have
-left the FIFO. presetn alone clears the barrier bits. About ten flops join
-the clock-gate leaves of the APB registers and synchronizers and the
-scan chains beside them. Whitespace is kept beside the APB block, the
-repair logic and the F2 compare. A customer security review asked for
-this prediction barrier for the B0 stepping.
+The BARRIER word, which revision A0 reserves, holds one barrier bit per
+thread (interface specification, section 8.3). Each bit crosses to clk
+through a two-flop synchronizer. While the synchronized bit of a thread
+is set, the F3 hit register of that thread's requests takes a miss, and
+the forced miss behaves as a table miss: no store read, zero bits
+inserted, a record that trains on the next update. The ready foresight
+of the BTB ports still sees the unforced compare, which can only lower
+a BTB ready that would have stayed high.
+
+In the cycle in which the synchronized bit rises, the number of requests
+accepted and not yet answered is loaded into a per-thread drain count,
+which each response that leaves the FIFO lowers by one. Responses leave
+in order, so a count of zero means that every request accepted before
+the barrier reached clk has left. The drained state is registered in
+clk and crosses back to pclk through a two-flop synchronizer, where it
+is read as ACTIVE.
+
+presetn alone clears the barrier bits, and rst_n clears the drain counts.
+The change adds 22 flops (2 barrier bits, 4 synchronizer flops each way,
+2 edge flops, 8 count flops and 2 drained flops) and about 100 gates.
+The synchronizer flops in clk join the clock of the ENABLE
+synchronizer, the count flops the clock of the fetch unit's request
+counter, and the pclk flops the clock of the APB registers. Each group
+joins the scan chain beside those flops.
 
 14. References
 ==============
