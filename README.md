@@ -60,7 +60,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis, the layout flow through placement and scan stitching,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout and the floorplan and scan check with
-its failing cases (13 minutes on 6 threads from an empty build folder).
+its failing cases, and the directed bench runs on RTL copies that break
+their rules (`make bench-cases`), 13 minutes on 6 threads from an empty
+build folder.
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
 reset simulation, the floorplan and scan check, the scan shift
@@ -94,11 +96,17 @@ stage and gave the same figures as run 7 (run 8 in runs/).
 Not done yet: the two functional changes ECO A and ECO B of revision B0
 and their sign-off configurations. The weaknesses known today are these.
 
-- Four mutants of the draw over all modules and two of the control draw
-  survive, within the bars. The interface does not say when a BTB port's
-  ready must be high, so the testbench does not fail cycles in which the
-  port lowers it with no read waiting, and one survivor lives there. The
-  survivor that holds bank 2's btb0 read owner in reset is not explained.
+- Two mutants of the draw over all modules and two of the control draw
+  survive, within the bars (28 of 30 and 18 of 20 caught, sign-off bench
+  run at commit fd63093). Holding an ITT SRAM's chip enable on and
+  leaving the FIFO head's hit bit out of reset change nothing at the
+  ports. The survivor that holds bank 2's btb0 read owner in reset and
+  the one in the status handshake's acknowledge are not explained. The
+  interface does not say when a BTB port's ready must be high, so the
+  testbench does not fail cycles in which the port lowers it with no read
+  waiting.
+- The store read-back of test=slots was not seen to fail on a bad input.
+  Its bad RTL copy is caught by the per-read target check instead.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. It meets its budget with margin.
 - The APB slave starts an access on `apb_psel` and never reads
