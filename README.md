@@ -98,10 +98,11 @@ and their sign-off configurations. The weaknesses known today are these.
 
 - Two mutants of the draw over all modules and two of the control draw
   survive, within the bars (28 of 30 and 18 of 20 caught, sign-off bench
-  run at commit fd63093). Holding an ITT SRAM's chip enable on and
-  leaving the FIFO head's hit bit out of reset change nothing at the
-  ports. The survivor that holds bank 2's btb0 read owner in reset and
-  the one in the status handshake's acknowledge are not explained. The
+  run at commit fd63093). Holding an ITT SRAM's chip enable on, and
+  taking the reset away from bank 2's btb0 read owner or from the FIFO
+  head's hit bit, change nothing at the ports, since no response leaves
+  before those registers are written again. The survivor that holds the
+  status handshake's acknowledge term at 1 is not explained. The
   interface does not say when a BTB port's ready must be high, so the
   testbench does not fail cycles in which the port lowers it with no read
   waiting.
