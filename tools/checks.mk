@@ -11,6 +11,7 @@ CHECKS_DIR    ?= build/checks
 CHECK_NETLIST ?= build/$(DESIGN)/final/$(DESIGN).v
 CHECK_DEF     ?= build/$(DESIGN)/final/$(DESIGN).def
 CHECK_SPEF    ?= build/$(DESIGN)/views/$(DESIGN)_ss.spef
+CHECK_BENCH   ?= tb
 CHECK_CASES   := $(CHECKS_DIR)/cases
 
 SIM_RUN = $(SIM) sim --seed $(SIM_SEED) --threads 4 --build-threads 4 -nospecify --timescale 1ns/1ps
@@ -103,12 +104,12 @@ RUNS      := idle workload
 
 # The bench files come ahead of the cell models, whose timescale would
 # otherwise round the 1.176 ns clock to 1.18 ns.
-RUN_INPUTS := $(CHECK_NETLIST) $(CELL_MODELS) tb/itp_model_pkg.sv tb/hortensia_itp_tb.sv \
+RUN_INPUTS := $(CHECK_NETLIST) $(CELL_MODELS) $(CHECK_BENCH)/itp_model_pkg.sv $(CHECK_BENCH)/hortensia_itp_tb.sv \
               scripts/idle_ratio/activity_tb.sv
 
 $(RUNS:%=$(POWER_DIR)/%.log): $(POWER_DIR)/%.log: $(RUN_INPUTS)
 	@mkdir -p $(@D)
-	{ echo tb/itp_model_pkg.sv; echo tb/hortensia_itp_tb.sv; echo scripts/idle_ratio/activity_tb.sv; \
+	{ echo $(CHECK_BENCH)/itp_model_pkg.sv; echo $(CHECK_BENCH)/hortensia_itp_tb.sv; echo scripts/idle_ratio/activity_tb.sv; \
 	  cat $(CELL_MODELS); echo tb/fakeram_256x128.sv; echo tb/fakeram_256x64.sv; echo $(CHECK_NETLIST); } \
 	  > $(POWER_DIR)/$*.f
 	$(SIM_RUN) -f $(POWER_DIR)/$*.f --top activity_tb +test=$* +dump=$(POWER_DIR)/$*.vcd > $(POWER_DIR)/$*.log 2>&1 || \

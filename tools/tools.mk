@@ -21,15 +21,16 @@ EQUIV ?= eqcheck
 # ----------------------------------------------------------------------
 
 DESIGN    ?= hortensia_itp
-SYNTH_DIR := build/$(DESIGN)/synth
+SYNTH_DIR ?= build/$(DESIGN)/synth
 SYNTH_SDC := constraints/func.sdc
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+DESIGN_JSON ?= design.json
+RTL_FILES   := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 
-.PHONY: synth equiv equiv-synth equiv-placed
+.PHONY: synth equiv equiv-synth equiv-placed equiv-final
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
-$(SYNTH_DIR)/$(DESIGN).v: tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
+$(SYNTH_DIR)/$(DESIGN).v: tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
@@ -66,3 +67,23 @@ equiv-synth: $(SYNTH_DIR)/$(DESIGN).v
 # Scan is compared in functional mode, with scan_out off both designs.
 equiv-placed: $(PLACED_NETLIST) $(SYNTH_DIR)/$(DESIGN).v
 	$(call equivalence,placed,$<,--remove-port scan_out)
+
+# A revision's final netlist, in the same way. The caller names the
+# netlist, the revision's design description and synthesis folder.
+equiv-final: $(FINAL_NETLIST) $(SYNTH_DIR)/$(DESIGN).v
+	$(call equivalence,placed,$<,--remove-port scan_out)
+
+# ----------------------------------------------------------------------
+# ECO cut logic
+# ----------------------------------------------------------------------
+
+# An ECO's new logic, written as a module whose ports are the existing
+# registers and ports that it reads or drives, is synthesized alone with
+# the block's cells and register rules. The layout's ECO script adds the
+# cells to the routed database.
+ECO_CUT_DIR := build/eco-cut
+
+$(ECO_CUT_DIR)/%.v: eco/%.sv tools/eco_synth.tcl
+	@mkdir -p $(@D)
+	$(SYNTH) tools/eco_synth.tcl $@ $* $< > $(ECO_CUT_DIR)/$*.log 2>&1 || { tail -n 30 $(ECO_CUT_DIR)/$*.log; exit 1; }
+	@grep -A3 "cells$$" $(ECO_CUT_DIR)/$*.log | head -n 1
