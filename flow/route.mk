@@ -96,10 +96,10 @@ VIEW_SETTINGS  = FAST_LIB_FILES FILL_CELLS RC_RULES
 
 settings_of = $(foreach name,$1,$(name)=$($(name)))
 
-$(CTS)/inputs.sha256:   FLOW_SETTINGS += $(call settings_of,$(CTS_SETTINGS))
-$(ROUTE)/inputs.sha256: FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS))
-$(FINAL)/inputs.sha256: FLOW_SETTINGS += $(call settings_of,$(FINAL_SETTINGS))
-$(VIEWS)/inputs.sha256: FLOW_SETTINGS += $(call settings_of,$(VIEW_SETTINGS))
+$(CTS)/inputs.sha256:   private FLOW_SETTINGS += $(call settings_of,$(CTS_SETTINGS))
+$(ROUTE)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS))
+$(FINAL)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(FINAL_SETTINGS))
+$(VIEWS)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(VIEW_SETTINGS))
 
 # ----------------------------------------------------------------------
 # Clock tree
