@@ -141,7 +141,8 @@ ci:
 	.ci/run
 
 # The whole sign-off: every stage to GDS and the views, the sign-off
-# command, then the project's own checks. -k lets every check report.
+# command, then the project's own checks, for the base revision and then
+# for ECO A and ECO B of revision B0. -k lets every check report.
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds views
@@ -149,12 +150,17 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) | tee build/signoff/$(DESIGN).txt || status=1; \
 	$(MAKE) -k fourstate fourstate-case bench-cases check check-cases final-checks final-check-cases || status=1; \
+	$(MAKE) signoff-eco-a || status=1; \
+	$(MAKE) checks-eco-a equiv-eco-a || status=1; \
+	$(MAKE) signoff-eco-b || status=1; \
+	$(MAKE) checks-eco-b equiv-eco-b || status=1; \
 	exit $$status
 
 clean-layout:
 	rm -rf $(FLOORPLAN) $(PLACE) $(CHECK)
 
 include flow/route.mk
+include flow/eco.mk
 include tools/checks.mk
 
 # The README's picture is the final layout, scaled down.

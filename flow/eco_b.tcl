@@ -1,0 +1,239 @@
+# ======================================================================
+# eco_b.tcl   ECO B, per-thread prediction barrier
+# ======================================================================
+
+source [file join [file dirname [info script]] eco.tcl]
+read_clocked_stage $::env(START_DB)
+
+set block [ord::get_db_block]
+source $::env(ECO_CELLS)
+
+# ----------------------------------------------------------------------
+# Existing nets at the cut
+# ----------------------------------------------------------------------
+
+# Registers give QN, so the cut logic takes their complements where its
+# port name ends in _n. The reset synchronizers' QN are the active-high
+# resets.
+set apb_slave u_control.u_apb_slave
+set cut [dict create \
+  pclk          [eco_pin_net $apb_slave.pending\$_DFF_P_ CLK] \
+  preset_active [eco_pin_net u_control.u_preset_sync.stage2\$_DFF_PN0_ QN] \
+  apb_psel      [eco_port_net apb_psel] \
+  apb_pwrite    [eco_port_net apb_pwrite] \
+  apb_pstrb     [eco_port_net {apb_pstrb[0]}] \
+  apb_pprot     [eco_port_net {apb_pprot[0]}] \
+  pending_n     [eco_pin_net $apb_slave.pending\$_DFF_P_ QN] \
+  pready_n      [eco_pin_net $apb_slave.apb_pready\$_DFF_P_ QN] \
+  reset         [eco_pin_net u_reset_sync.stage2\$_DFF_PN0_ QN] \
+  rsp_valid_n   [eco_pin_net u_fetch.u_rsp_fifo.rsp_valid\$_SDFFE_PP0P_ QN] \
+  rsp_ready     [eco_port_net fetch_rsp_ready] \
+  f2_thread_n   [eco_pin_net u_fetch.f2_thread\$_DFF_P_ QN]]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set cut "apb_word\[$bit\]" [eco_port_net "apb_paddr\[[expr {$bit + 2}]\]"]
+}
+for {set bit 0} {$bit < 2} {incr bit} {
+  dict set cut "apb_pwdata\[$bit\]" [eco_port_net "apb_pwdata\[$bit\]"]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  dict set cut "outstanding_n\[$bit\]" [eco_pin_net [format {u_fetch.outstanding\[%d\]$_SDFF_PP0_} $bit] QN]
+}
+
+# The F3 hit register takes the forced miss: its old input becomes the
+# cut's input and the cut's output drives the register.
+set hit_register [eco_inst u_fetch.f3_hit\$_SDFF_PP0_]
+set hit_pin      [$hit_register findITerm D]
+dict set cut f3_hit_in [$hit_pin getNet]
+dict set cut f3_hit_out [odb::dbNet_create $block eco_b_f3_hit]
+eco_reconnect $hit_pin [dict get $cut f3_hit_out]
+
+# Read data bits 0, 1, 8 and 9 take an OR of their old input and the
+# BARRIER word.
+set or2 [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
+foreach bit {0 1 8 9} index {0 1 2 3} {
+  set register [eco_inst [format {%s.apb_prdata\[%d\]$_SDFF_PP0_} $apb_slave $bit]]
+  set pin      [$register findITerm D]
+  set term     [odb::dbNet_create $block "eco_b_read_bits_$index"]
+  set merged   [odb::dbNet_create $block "eco_b_read_data_$bit"]
+  set gate     [odb::dbInst_create $block $or2 "eco_b_read_or_$bit"]
+  [$gate findITerm A] connect [$pin getNet]
+  [$gate findITerm B] connect $term
+  [$gate findITerm Y] connect $merged
+  eco_reconnect $pin $merged
+  dict set cut "read_bits\[$index\]" $term
+  lappend ::eco_created $gate
+}
+
+# ----------------------------------------------------------------------
+# Cells of the cut logic
+# ----------------------------------------------------------------------
+
+# Registers take the names that synthesis gives the changed RTL, so that
+# sign-off and the equivalence check pair them by name.
+set register_names [dict create \
+  barrier_control u_control.u_apb_slave.barrier \
+  active_stage1   u_control.u_active_sync.stage1 \
+  active_stage2   u_control.u_active_sync.stage2 \
+  barrier_stage1  u_control.u_barrier_sync.stage1 \
+  barrier         u_control.u_barrier_sync.stage2 \
+  popped          u_barrier.popped \
+  barrier_seen    u_barrier.barrier_seen \
+  remaining       u_barrier.remaining \
+  drained         u_barrier.drained]
+
+# Synchronizer flops share the leaf clock of the ENABLE synchronizer,
+# the count flops that of the request counter they follow.
+set clocks [dict create \
+  u_control.u_barrier_sync [eco_pin_net u_control.u_enable_sync.stage1\$_DFF_P_ CLK] \
+  u_barrier                [eco_pin_net {u_fetch.outstanding\[0\]$_SDFF_PP0_} CLK]]
+
+set scan_map [dict create {*}[string map {: " "} $::env(SCAN_FLOP_MAP)]]
+set nets     [dict create]
+set flops    [dict create]
+
+proc cut_net {name} {
+  upvar cut cut nets nets block block
+  if {[dict exists $cut $name]} {
+    return [dict get $cut $name]
+  }
+  if {![dict exists $nets $name]} {
+    dict set nets $name [odb::dbNet_create $block "eco_b_$name"]
+  }
+  return [dict get $nets $name]
+}
+
+foreach entry $eco_cells {
+  lassign $entry name cell pins
+  set master_name $cell
+  if {[regexp {^(\w+)(\[\d+\])?(\$\S+)$} $name -> base index suffix]} {
+    if {![dict exists $register_names $base]} {
+      utl::error FLW 131 "ECO B: no name for register $name"
+    }
+    set name [dict get $register_names $base][string map {[ \\[ ] \\]} $index]$suffix
+    regexp {^([A-Z]+x\d+)(_ASAP7_75t_\w+)$} $cell -> kind flavor
+    if {![dict exists $scan_map $kind]} {
+      utl::error FLW 132 "ECO B: $cell has no scan flop"
+    }
+    set master_name [dict get $scan_map $kind]$flavor
+  } else {
+    set name eco_b_$name
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 133 "ECO B: no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+
+  foreach {pin net_name} $pins {
+    if {$pin eq "CLK"} {
+      if {$net_name eq "pclk"} {
+        set net [dict get $cut pclk]
+      } elseif {[string match u_control.u_barrier_sync.* $name]} {
+        set net [dict get $clocks u_control.u_barrier_sync]
+      } else {
+        set net [dict get $clocks u_barrier]
+      }
+    } else {
+      set net [cut_net $net_name]
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  if {[$master isSequential]} {
+    dict set flops $name $inst
+  }
+  lappend ::eco_created $inst
+}
+
+# Every cut port must have met a net of the database.
+foreach {port direction} $eco_ports {
+  if {$port ni {pclk clk} && ![dict exists $cut $port]} {
+    utl::error FLW 134 "ECO B: cut port $port has no net"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Each group of new flops is spliced into the chain right after an
+# existing flop of its clock, and takes that flop's scan enable. No
+# group ends on a synchronizer's first stage.
+proc splice_chain {after names} {
+  upvar flops flops
+  set previous [eco_inst $after]
+  set out_net  [[$previous findITerm QN] getNet]
+  set enable   [[$previous findITerm SE] getNet]
+  set next_pins [lmap iterm [$out_net getITerms] \
+    {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+  if {[llength $next_pins] != 1} {
+    utl::error FLW 135 "ECO B: $after does not lead a chain link"
+  }
+  set link $out_net
+  foreach name $names {
+    set flop [dict get $flops $name]
+    [$flop findITerm SI] connect $link
+    [$flop findITerm SE] connect $enable
+    set link [[$flop findITerm QN] getNet]
+    lappend ::eco_touched $link
+  }
+  eco_reconnect [lindex $next_pins 0] $link
+  lappend ::eco_touched $out_net $enable
+}
+
+proc flop_names {pattern} {
+  upvar flops flops
+  return [lsort -dictionary [dict keys $flops $pattern]]
+}
+
+splice_chain $apb_slave.pending\$_DFF_P_ [concat \
+  [flop_names u_control.u_apb_slave.barrier*] \
+  [flop_names u_control.u_active_sync.stage1*] \
+  [flop_names u_control.u_active_sync.stage2*]]
+splice_chain u_control.u_enable_sync.stage2\$_DFF_P_ [concat \
+  [flop_names u_control.u_barrier_sync.stage1*] \
+  [flop_names u_control.u_barrier_sync.stage2*]]
+splice_chain {u_fetch.outstanding\[3\]$_SDFF_PP0_} [flop_names u_barrier.*]
+
+if {[dict size $flops] != 23} {
+  utl::error FLW 136 "ECO B: [dict size $flops] new flops, 23 expected"
+}
+
+# ----------------------------------------------------------------------
+# Placement, hold and routing
+# ----------------------------------------------------------------------
+
+foreach inst $::eco_created {
+  eco_place_near $inst
+}
+puts "ECO B: [llength $::eco_created] cells added"
+eco_legalize
+
+# The new chain links and synchronizer stages are short, so hold is
+# repaired with the kit's delay cells, the database's cells locked, as
+# only the new paths can miss.
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+estimate_parasitics -placement
+set locked [eco_lock]
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+eco_unlock $locked
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    lappend ::eco_created $inst
+    incr added
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend ::eco_touched [$iterm getNet]
+      }
+    }
+  }
+}
+puts "ECO B: $added hold cells added"
+eco_legalize
+
+eco_write route [eco_route]
