@@ -839,15 +839,17 @@ a BTB ready that would have stayed high.
 
 In the cycle in which the synchronized bit rises, the number of requests
 accepted and not yet answered is loaded into a per-thread drain count,
-which each response that leaves the FIFO lowers by one. Responses leave
-in order, so a count of zero means that every request accepted before
-the barrier reached clk has left. The drained state is registered in
+which each response that leaves the FIFO lowers by one, a cycle later,
+because the pop is registered to keep the late fetch_rsp_ready out of
+the count's path. Responses leave in order, so a count of zero means
+that every request accepted before the barrier reached clk has left. The drained state is registered in
 clk and crosses back to pclk through a two-flop synchronizer, where it
 is read as ACTIVE.
 
 presetn alone clears the barrier bits, and rst_n clears the drain counts.
-The change adds 22 flops (2 barrier bits, 4 synchronizer flops each way,
-2 edge flops, 8 count flops and 2 drained flops) and about 100 gates.
+The change adds 23 flops (2 barrier bits, 4 synchronizer flops each way,
+2 edge flops, 8 count flops, 2 drained flops and the registered pop) and
+about 100 gates.
 The synchronizer flops in clk join the clock of the ENABLE
 synchronizer, the count flops the clock of the fetch unit's request
 counter, and the pclk flops the clock of the APB registers. Each group
