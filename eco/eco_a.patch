@@ -73,3 +73,202 @@ diff -ruN a/rtl/itp_update.sv b/rtl/itp_update.sv
  
    itp_clock_gate u_intake_gate (
      .clk       (clk),
+diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
+--- a/tb/hortensia_itp_tb.sv
++++ b/tb/hortensia_itp_tb.sv
+@@ -344,6 +344,25 @@
+     return {high[15:0], low[31:2], 2'b00};
+   endfunction
+ 
++  // A loop PC folds to zero, so that a repair of its branch inserts the
++  // same bits as a correct prediction and trained loops settle quickly.
++  function automatic bit [47:0] loop_pc();
++    bit [47:0] pc;
++    pc        = random_pc();
++    pc[47:40] = pc[47:40] ^ fold8(pc);
++    return pc;
++  endfunction
++
++  // one call of the generator a statement, so that every simulator draws
++  // the same values
++  function automatic bit [47:0] random_target(bit [7:0] set);
++    bit [31:0] high;
++    bit [31:0] low;
++    high = random32();
++    low  = random32();
++    return target_in_set(set, {high, low[7:0]});
++  endfunction
++
+   function automatic bit random_bit();
+     bit [31:0] value;
+     value = random32();
+@@ -1400,7 +1419,7 @@
+   task automatic make_loop(bit thread, int count, bit [7:0] sets[$]);
+     clear_program(thread);
+     for (int i = 0; i < count; i++) begin
+-      program_pc[thread].push_back(random_pc());
++      program_pc[thread].push_back(loop_pc());
+       program_target[thread].push_back(target_in_set(sets[i % sets.size()], {random32(), 8'(random32())}));
+     end
+   endtask
+@@ -1678,12 +1697,85 @@
+   // redirect: kills at every offset, and the lag independent of spacing
+   // ----------------------------------------------------------------------
+ 
+-  // Mispredicts arrive 0 to 4 cycles after requests of their thread were
++  // The bits that a repair inserts are first shown at the ports. Then
++  // mispredicts arrive 0 to 4 cycles after requests of their thread were
+   // accepted, and every offset must occur; kills, checkpoint ids and the
+   // repaired history are checked through the model (R1). A trained loop is
+   // then replayed with requests one and four cycles apart and interleaved
+   // with thread 1, and each loop position must predict the same (R4).
+ 
++  // Thread 0 mispredicts its first branch after reset and trains its fifth,
++  // which hashes the repaired history. Thread 1 then takes another first
++  // branch and the same four after it. With equal folds of target XOR PC
++  // but other target folds its fifth branch must hit, and with equal
++  // target folds but other folds of target XOR PC it must miss. Bits 1:0 of
++  // thread 1's first PC are set, since the repair ignores them.
++  task automatic repair_insertion(bit same_repair);
++    bit [47:0] first_pc[2];
++    bit [47:0] first_target[2];
++    bit [47:0] pcs[$];
++    bit [47:0] targets[$];
++    bit [7:0]  delta;
++    bit [7:0]  set;
++    int        found;
++
++    reset_block();
++    default_knobs();
++
++    // first branches of both threads
++    delta              = 8'h5A;
++    first_pc[0]        = random_pc();
++    set                = 8'(random32());
++    first_target[0]    = random_target(set);
++    first_pc[1]        = random_pc();
++    first_pc[1][47:40] = first_pc[1][47:40] ^ fold8(first_pc[1]) ^ fold8(first_pc[0]) ^ delta;
++    first_pc[1][1:0]   = 2'b11;
++    first_target[1]    = random_target(fold8(first_target[0]) ^ (same_repair ? delta : 8'h00));
++
++    // four shared branches behind them
++    for (int i = 0; i < 4; i++) begin
++      pcs.push_back(loop_pc());
++      set = 8'(random32());
++      targets.push_back(random_target(set));
++    end
++    for (int t = 0; t < 2; t++) begin
++      clear_program(t);
++      program_loop[t] = 1'b0;
++      program_pc[t].push_back(first_pc[t]);
++      program_target[t].push_back(first_target[t]);
++      foreach (pcs[i]) begin
++        program_pc[t].push_back(pcs[i]);
++        program_target[t].push_back(targets[i]);
++      end
++    end
++
++    // thread 0 trains, then thread 1 follows
++    fetch_mode = 2;
++    fetch_on   = 1'b1;
++    for (int wait_count = 0; wait_count < 2000 && !line_finished(0); wait_count++)
++      @(posedge clk);
++    drain(1000);
++    response_log.delete();
++    log_responses = 1'b1;
++    fetch_mode    = 3;
++    fetch_on      = 1'b1;
++    for (int wait_count = 0; wait_count < 2000 && !line_finished(1); wait_count++)
++      @(posedge clk);
++    drain(1000);
++    log_responses = 1'b0;
++
++    found = logged_at(1, 4);
++    if (found < 0)
++      fail("thread 1 branch 4 after the repair at checkpoint 0 never responded");
++    else if (same_repair && !(response_log[found].hit && response_log[found].target == targets[3]))
++      fail($sformatf("thread 1 branch 4 after a repair with thread 0's fold of target XOR PC: hit %b target %h, expected a hit on %h",
++                     response_log[found].hit, response_log[found].target, targets[3]));
++    else if (!same_repair && response_log[found].hit)
++      fail($sformatf("thread 1 branch 4 after a repair with thread 0's target fold but another fold of target XOR PC: hit on %h, expected a miss",
++                     response_log[found].target));
++    check_counters();
++  endtask
++
+   // a path over a few branches, some of whose targets change per visit
+   task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
+     bit [47:0] pcs[$];
+@@ -1724,6 +1816,10 @@
+     bit [48:0] reference[$];
+     bit [48:0] replay[$];
+ 
++    // repair insertion at the ports
++    repair_insertion(1'b1);
++    repair_insertion(1'b0);
++
+     reset_block();
+     default_knobs();
+ 
+@@ -2330,11 +2426,12 @@
+     check_counters();
+   endtask
+ 
+-  // One branch at a time, with targets that fold to zero so the history
+-  // stays zero and each PC keeps its ITT entry. The fourth use of a PC is
+-  // a correct hit at confidence 2 and hysteresis 3 and must enter the
+-  // queue, which takes two table slots. Every later use must skip, with
+-  // no slot, and every credit must be back before the next branch.
++  // One branch at a time, with targets and PCs that fold to zero so the
++  // history stays zero, also after a repair, and each PC keeps its ITT
++  // entry. The fourth use of a PC is a correct hit at confidence 2 and
++  // hysteresis 3 and must enter the queue, which takes two table slots.
++  // Every later use must skip, with no slot, and every credit must be
++  // back before the next branch.
+   task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
+     bit [47:0]    pcs[$];
+     bit [47:0]    pc;
+@@ -2350,6 +2447,7 @@
+       pc        = random_pc();
+       pc[19:11] = '0;
+       pc[10:2]  = first_set + 9'(i);
++      pc[47:40] = pc[47:40] ^ fold8(pc);
+       pcs.push_back(pc);
+     end
+     clear_program(thread);
+diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
+--- a/tb/itp_model_pkg.sv
++++ b/tb/itp_model_pkg.sv
+@@ -73,6 +73,12 @@
+     return {history[91:0], 4'b0000} ^ {88'b0, fold};
+   endfunction
+ 
++  // The repair folds the target with the branch PC, its low two bits
++  // cleared, while a prediction folds the target alone.
++  function automatic bit [7:0] repair_fold(bit [47:0] target, bit [47:0] pc);
++    return fold8(target ^ {pc[47:2], 2'b00});
++  endfunction
++
+   function automatic bit [8:0] hash_set(bit [47:0] pc, bit [95:0] lagged);
+     return pc[10:2] ^ pc[19:11] ^ fold9(lagged);
+   endfunction
+@@ -533,9 +539,9 @@
+         head++;
+     endfunction
+ 
+-    function void repair(int serial, bit [47:0] target);
++    function void repair(int serial, bit [47:0] target, bit [47:0] pc);
+       epoch++;
+-      write_history(serial, epoch, insert(history_after(serial - 1, epoch), fold8(target)));
++      write_history(serial, epoch, insert(history_after(serial - 1, epoch), repair_fold(target, pc)));
+       tail = serial + 1;
+       if (head > tail)
+         head = tail;
+@@ -700,7 +706,7 @@
+       threads[thread].resolve(serial);
+       if (mispredict) begin
+         mispredicts++;
+-        threads[thread].repair(serial, target);
++        threads[thread].repair(serial, target, pc);
+         repaired = serial;
+       end
+ 
