@@ -260,7 +260,9 @@ checkpoint free or resolved    dropped, credit returned, UPDATE_ERROR set
 ============================== ===============================================
 
 A repair of checkpoint c of thread t sets t's history to
-``insert(H(c), fold8(upd_target))``, where H(c) is the history held
+``insert(H(c), fold8(upd_target))`` in revision A0 and
+``insert(H(c), fold8(upd_target ^ {upd_pc[47:2], 2'b00}))`` in revision
+B0 (ECO A), where H(c) is the history held
 before prediction c's insertion, and moves the tail to c+1, which frees
 every checkpoint younger than c. Requests of t in flight before the
 response FIFO in cycle U+1 are killed. A killed request still responds in
@@ -439,7 +441,8 @@ An error ends the access in its first access cycle and reads zero.
 ``apb_prdata`` is zero in every response but a successful read. Only
 byte 0 of a write is used. A ``clk`` register access waits three to four
 ``pclk`` cycles at 850 and 100 MHz, and the first after ``presetn`` two
-more. Writes to counters and to BARRIER are ignored without an error. A
+more. Writes to counters, and in revision A0 to BARRIER, are ignored
+without an error. A
 drop and a write-1-to-clear of UPDATE_ERROR in one cycle leave the bit
 set. An event is counted two ``clk`` edges after its cycle.
 
@@ -484,15 +487,23 @@ Bits   Name       Access Function
 9      ACTIVE1    RO     barrier of thread 1 in force
 ====== ========== ====== ==============================================
 
-BARRIERt reaches ``clk`` through a two-flop synchronizer. From then on
-every response of thread t has ``fetch_rsp_hit`` low and a zero target,
-as for a table miss, and it inserts zero bits into the history. Updates
-still resolve, repair and train. Let B be the ``clk`` cycle in which the
-synchronized bit rises. ACTIVEt reads 1 once every request accepted
-before B has left the response FIFO, plus the ``clk`` register and the
-two-flop synchronizer to ``pclk``. When BARRIERt is cleared, ACTIVEt
-falls once the cleared bit has reached ``clk`` and come back. BARRIERt
-must be set only while ACTIVEt reads 0, because ACTIVEt can still show
-the barrier before until then. ``rst_n`` alone keeps BARRIER, and ACTIVEt
-rises again once the ``clk`` side has left reset.
+A write changes the bits at the ``pclk`` edge that ends its setup
+phase, one cycle before ``apb_pready``. BARRIERt then reaches ``clk``
+through a two-flop synchronizer. Let B be the ``clk`` cycle in which the
+synchronized bit rises. Every request of thread t that is in F2 in cycle
+B or later responds with ``fetch_rsp_hit`` low and a zero target, as for
+a table miss, and inserts zero bits into the history. Requests already
+past F2 keep their prediction. Updates still resolve, repair and train.
+
+ACTIVEt reads 1 once every request accepted before B has left the
+response FIFO, within 2 ``clk`` and 3 ``pclk`` cycles after the last of
+them leaves (a registered pop, the drained register and the two-flop
+synchronizer to ``pclk``). When BARRIERt is cleared, ACTIVEt falls once
+the cleared bit has reached ``clk`` and come back. BARRIERt must be set
+only while ACTIVEt reads 0, because until then ACTIVEt can still show
+the barrier before. ``rst_n`` alone keeps BARRIER and clears ACTIVE,
+which rises again within 8 ``pclk`` cycles after the ``clk`` side has
+left reset. The prediction that a BTB port's ready foresees in F3
+(section 6.2) is the unforced compare, so a forced miss can still lower
+a BTB ready.
 

@@ -850,10 +850,10 @@ presetn alone clears the barrier bits, and rst_n clears the drain counts.
 The change adds 23 flops (2 barrier bits, 4 synchronizer flops each way,
 2 edge flops, 8 count flops, 2 drained flops and the registered pop) and
 about 100 gates.
-The synchronizer flops in clk join the clock of the ENABLE
-synchronizer, the count flops the clock of the fetch unit's request
-counter, and the pclk flops the clock of the APB registers. Each group
-joins the scan chain beside those flops.
+Each new flop joins the nearest leaf of the ungated tree of its clock,
+at most two new flops a leaf, because one leaf cannot take a dozen more
+sinks within the clock slew limit. Each group joins the scan chain
+beside the existing flops that it reads.
 
 14. References
 ==============
