@@ -26,6 +26,14 @@ SYNTH_SDC := constraints/func.sdc
 DESIGN_JSON ?= design.json
 RTL_FILES   := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])')
 
+# A revision's RTL must never be synthesized into the base netlist, from
+# which every layout stage and the ECOs start.
+ifneq ($(DESIGN_JSON),design.json)
+ifeq ($(SYNTH_DIR),build/$(DESIGN)/synth)
+$(error DESIGN_JSON $(DESIGN_JSON) needs a SYNTH_DIR of its own)
+endif
+endif
+
 .PHONY: synth equiv equiv-synth equiv-placed equiv-final
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
