@@ -76,11 +76,19 @@ $(ECO_B_CUT): $(ECO_CUT_DIR)/itp_barrier_cut.v scripts/eco_cells.py
 	$(PYTHON) scripts/eco_cells.py --netlist $< --top itp_barrier_cut --out $@
 
 $(ECO_B)/route/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS) SCAN_FLOP_MAP)
-$(ECO_B)/route/inputs.sha256: $(ECO_A)/route/$(DESIGN).odb $(ECO_B_CUT) flow/eco_b.tcl $(ECO_INPUTS) FORCE
+# New registers take their names from the register record of the
+# changed RTL's synthesis.
+ECO_B_RECORD := $(ECO_B)/synth/$(DESIGN).registers.tsv
+
+$(ECO_B_RECORD): $(ECO_B)/design.json
+	$(MAKE) synth DESIGN_JSON=$< SYNTH_DIR=$(@D)
+
+$(ECO_B)/route/inputs.sha256: $(ECO_A)/route/$(DESIGN).odb $(ECO_B_CUT) $(ECO_B_RECORD) flow/eco_b.tcl \
+                              $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(ECO_B)/route/$(DESIGN).odb: $(ECO_B)/route/inputs.sha256
-	STAGE_DIR=$(@D) START_DB=$(ECO_A)/route/$(DESIGN).odb ECO_CELLS=$(ECO_B_CUT) \
+	STAGE_DIR=$(@D) START_DB=$(ECO_A)/route/$(DESIGN).odb ECO_CELLS=$(ECO_B_CUT) REGISTER_RECORD=$(ECO_B_RECORD) \
 	  $(PNR) -exit flow/eco_b.tcl 2>&1 | tee $(@D)/eco.log
 
 # ----------------------------------------------------------------------
@@ -145,9 +153,14 @@ equiv-eco-b: $(ECO_B)/final/$(DESIGN).v synth-eco-b
 	  FINAL_NETLIST=$< EQ_DIR=$(abspath $(or $(realpath build),build))/eq/eco_b
 
 # $(call revision_checks,REVISION)
-revision_checks = $(MAKE) -k fourstate final-checks DESIGN_JSON=$1/design.json FOURSTATE_DIR=$1/fourstate \
-  CHECKS_DIR=$1/checks CHECK_NETLIST=$1/final/$(DESIGN).v CHECK_DEF=$1/final/$(DESIGN).def \
-  CHECK_SPEF=$1/views/$(DESIGN)_ss.spef CHECK_BENCH=$1/src/tb
+# The four-state run takes the revision's design description. The layout
+# checks must not, since their files lead back to the base synthesis,
+# whose rule would then read the revision's RTL.
+revision_checks = status=0; \
+  $(MAKE) fourstate DESIGN_JSON=$1/design.json SYNTH_DIR=$1/synth FOURSTATE_DIR=$1/fourstate || status=1; \
+  $(MAKE) -k final-checks CHECKS_DIR=$1/checks CHECK_NETLIST=$1/final/$(DESIGN).v \
+    CHECK_DEF=$1/final/$(DESIGN).def CHECK_SPEF=$1/views/$(DESIGN)_ss.spef CHECK_BENCH=$1/src/tb || status=1; \
+  exit $$status
 
 checks-eco-a: eco-a
 	$(call revision_checks,$(ECO_A))

@@ -116,6 +116,60 @@ proc eco_legalize {} {
   check_placement -verbose
 }
 
+# Repair may only buffer or size what the change added: the new cells
+# and the nets that they connect. Everything else is marked as not to be
+# touched while it runs.
+proc eco_protect {state} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach inst $::eco_created {
+    dict set free inst:[$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set free net:[[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $free inst:[$inst getName]]} {
+      $inst setDoNotTouch $state
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $free net:[$net getName]] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch $state
+    }
+  }
+}
+
+# Runs a repair command on the change alone, and takes the cells that it
+# adds into the change.
+proc eco_repair {command} {
+  set block [ord::get_db_block]
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  eco_protect 1
+  set locked [eco_lock]
+  uplevel #0 $command
+  eco_unlock $locked
+  eco_protect 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      lappend ::eco_created $inst
+      incr added
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend ::eco_touched [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $added
+}
+
 # Wires of the touched nets are removed and routed again, the rest stay.
 proc eco_route {} {
   global_route -start_incremental

@@ -68,8 +68,20 @@ foreach bit {0 1 8 9} index {0 1 2 3} {
 # Cells of the cut logic
 # ----------------------------------------------------------------------
 
-# Registers take the names that synthesis gives the changed RTL, so that
-# sign-off and the equivalence check pair them by name.
+# Registers take the names that synthesis gives the changed RTL, found
+# in its register record, so that sign-off and the equivalence check
+# pair them by name.
+set record [dict create]
+set listing [open $::env(REGISTER_RECORD)]
+foreach line [split [read $listing] \n] {
+  if {[string match #* $line] || [llength [split $line \t]] < 3} {
+    continue
+  }
+  lassign [split $line \t] source fate instance
+  dict set record $source $instance
+}
+close $listing
+
 set register_names [dict create \
   barrier_control u_control.u_apb_slave.barrier \
   active_stage1   u_control.u_active_sync.stage1 \
@@ -109,7 +121,11 @@ foreach entry $eco_cells {
     if {![dict exists $register_names $base]} {
       utl::error FLW 131 "ECO B: no name for register $name"
     }
-    set name [dict get $register_names $base][string map {[ \\[ ] \\]} $index]$suffix
+    set source [dict get $register_names $base]$index
+    if {![dict exists $record $source]} {
+      utl::error FLW 137 "ECO B: $source is not in the register record"
+    }
+    set name [string map {[ \\[ ] \\]} [dict get $record $source]]
     regexp {^([A-Z]+x\d+)(_ASAP7_75t_\w+)$} $cell -> kind flavor
     if {![dict exists $scan_map $kind]} {
       utl::error FLW 132 "ECO B: $cell has no scan flop"
@@ -208,32 +224,73 @@ foreach inst $::eco_created {
 puts "ECO B: [llength $::eco_created] cells added"
 eco_legalize
 
-# The new chain links and synchronizer stages are short, so hold is
-# repaired with the kit's delay cells, the database's cells locked, as
-# only the new paths can miss.
-set existing [dict create]
-foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
-}
-estimate_parasitics -placement
-set locked [eco_lock]
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
-eco_unlock $locked
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    lappend ::eco_created $inst
-    incr added
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend ::eco_touched [$iterm getNet]
+# One leaf of the tree cannot take a dozen more sinks within the clock
+# slew limit, so each new flop moves to the nearest leaf of the ungated
+# tree of its clock, at most two new flops a leaf.
+proc leaf_nets {clock} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match "clknet_leaf_*_$clock" [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set box [[$iterm getInst] getBBox]
+          lappend leaves [list $net [$box xMin] [$box yMin]]
+        }
       }
     }
   }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 138 "ECO B: no leaf nets of clock $clock"
+  }
+  return $leaves
 }
-puts "ECO B: $added hold cells added"
-eco_legalize
 
-eco_write route [eco_route]
+set leaves [dict create clk [leaf_nets clk] pclk [leaf_nets pclk]]
+set leaf_use [dict create]
+dict for {name flop} $flops {
+  set pin   [$flop findITerm CLK]
+  set clock [expr {[string match *pclk* [[$pin getNet] getName]] ? "pclk" : "clk"}]
+  set box   [$flop getBBox]
+  set best  {}
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net x y
+    if {[dict exists $leaf_use [$net getName]] && [dict get $leaf_use [$net getName]] >= 2} {
+      continue
+    }
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  set net [lindex $best 0]
+  dict incr leaf_use [$net getName]
+  $pin disconnect
+  $pin connect $net
+  lappend ::eco_touched $net
+}
+puts "ECO B: new flops on [dict size $leaf_use] clock leaves"
+
+# The cut logic was synthesized without wires, so its nets get the
+# slew and capacitance repair of the layout. The new chain links and
+# synchronizer stages are short, so hold is repaired with the kit's
+# delay cells, once on estimated wires and once more on the routed ones.
+estimate_parasitics -placement
+set added [eco_repair repair_design]
+unset_dont_use $::env(HOLD_CELLS)
+incr added [eco_repair "repair_timing -hold -hold_margin $::env(HOLD_MARGIN)"]
+set_dont_use $::env(HOLD_CELLS)
+puts "ECO B: $added repair and hold cells added"
+eco_legalize
+set violations [eco_route]
+
+extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+unset_dont_use $::env(HOLD_CELLS)
+set added [eco_repair "repair_timing -hold -hold_margin $::env(HOLD_MARGIN)"]
+set_dont_use $::env(HOLD_CELLS)
+puts "ECO B: $added hold cells added on routed wires"
+if {$added} {
+  eco_legalize
+  set violations [eco_route]
+}
+
+eco_write route $violations
