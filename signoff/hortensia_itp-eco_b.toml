@@ -20,7 +20,8 @@ gds   = "build/hortensia_itp-eco_b/final/hortensia_itp.gds"
 [frozen]
 start  = "build/hortensia_itp-eco_a/final/hortensia_itp.def"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional change on the routed database, after netlist freeze"
+except = ["u_barrier.*", "u_control.u_barrier_sync.*", "u_control.u_active_sync.*", "u_control.u_apb_slave.barrier*"]
+reason = "a functional change on the routed database, after netlist freeze; its 23 new flops join existing clock leaves, which the clock-tree comparison counts as changes"
 
 [[goal]]
 figure = "eco_cells_changed"
