@@ -225,18 +225,28 @@ puts "ECO B: [llength $::eco_created] cells added"
 eco_legalize
 
 # One leaf of the tree cannot take a dozen more sinks within the clock
-# slew limit, so each new flop moves to the nearest leaf of the ungated
-# tree of its clock, at most two new flops a leaf.
+# slew limit, so each new flop moves to the leaf of the ungated tree of
+# its clock whose sinks lie nearest, at most two new flops a leaf, and is
+# placed among those sinks, which keeps the leaf's wire short.
 proc leaf_nets {clock} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match "clknet_leaf_*_$clock" [$net getName]]} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-          set box [[$iterm getInst] getBBox]
-          lappend leaves [list $net [$box xMin] [$box yMin]]
-        }
+    if {![string match "clknet_leaf_*_$clock" [$net getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set box [[$iterm getInst] getBBox]
+        incr x [$box xMin]
+        incr y [$box yMin]
+        incr sinks
       }
+    }
+    if {$sinks} {
+      lappend leaves [list $net [expr {$x / $sinks}] [expr {$y / $sinks}]]
     }
   }
   if {[llength $leaves] == 0} {
@@ -259,16 +269,18 @@ dict for {name flop} $flops {
     }
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
     if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+      set best [list $net $distance $x $y]
     }
   }
-  set net [lindex $best 0]
+  lassign $best net distance x y
   dict incr leaf_use [$net getName]
   $pin disconnect
   $pin connect $net
+  $flop setLocation $x $y
   lappend ::eco_touched $net
 }
 puts "ECO B: new flops on [dict size $leaf_use] clock leaves"
+eco_legalize
 
 # The cut logic was synthesized without wires, so its nets get the
 # slew and capacitance repair of the layout. The new chain links and
