@@ -137,11 +137,13 @@ A stale APB acknowledge after presetn     The APB side starts no request until t
 could be taken for a new one.             synchronized acknowledge reads low
                                           (interface specification 7.2).
 
-Reset of the ECO B barrier bits.          presetn alone clears them (specification      testbench of the ECO B
-                                          13.2).                                        revision
+Reset of the ECO B barrier bits.          presetn alone clears them (specification      test=barrier of the
+                                          13.2).                                        ECO B revision, run
+                                                                                        apb+barrier
 
-The ECO B status flag and older           The flag is set only after older responses    testbench of the ECO B
-responses.                                have left the FIFO (specification 13.2).      revision
+The ECO B status flag and older           The flag is set only after older responses    test=barrier of the
+responses.                                have left the FIFO (specification 13.2).      ECO B revision, run
+                                                                                        apb+barrier
 
 An APB read of a clk register while clk   Not guarded in the block. The integration     none, an integration
 is stopped and not in reset waits for     notes require clk to run whenever APB is      rule

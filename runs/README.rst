@@ -29,6 +29,16 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 6   frozen RTL layout        1ebd725        final     +31.8 0   +18.7 0        0   6,193    utilization 45.8%, cell area by stage (2.4)
 7   frozen RTL sign-off      a0c9889        sign-off  +33.5 0   +16.7 0        0   6,059    SIGNOFF PASS, own checks pass (2.5)
 8   clean-checkout sign-off  a0c9889        sign-off  +33.5 0   +16.7 0        0   6,059    figures equal run 7, record fails (2.6)
+9   ECO A                    22efe67 + tree route     +31.8 0   +18.7 0        0   6,202    54 gates, equivalence needs own hints (2.8)
+10  ECO B, first             22efe67 + tree route     -4.9  -9  +17.7 0        0   6,218    late fetch_rsp_ready into the count (2.9)
+11  ECO B, registered pop    0ef57c1        route     +35.0 0   +18.5 0        0   6,218    clock slew, slew, frozen fail (2.9)
+12  ECO B, spread clocks     e1207c1 + tree final     +41.4 0   -2.1  0        0   n/a      336 repair cells, hold miss (2.9)
+13  ECO B, scoped repair     7ccaba5        final     +41.3 0   +15.5 0        0   6,221    154 cells (2.9)
+14  stopped ECO A sign-off   26d8405        sign-off  n/a   n/a n/a   n/a      n/a n/a      inputs rebuilt under it, stopped (2.9)
+15  ECO A sign-off           7ccaba5        sign-off  +33.9 0   +18.1 0        0   6,068    29 pass, record fails: no row yet
+16  whole sign-off           3c4b8c2        sign-off  +33.5 0   +16.7 0        0   6,059    A0 and ECO A pass, ECO B clock slew (2.10)
+17  ECO B, flops among sinks 2133c54        final     +38.6 0   +18.7 0        0   6,222    158 cells, clock check passes (2.10)
+18  ECO B sign-off           2133c54        sign-off  +41.0 0   +18.2 0        0   6,088    SIGNOFF PASS, 158 cells, own checks pass
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -215,4 +225,139 @@ the project's own checks passed with all their bad cases failing. The
 record check failed because runs/signoff.csv was committed after that
 clone (commit fe5d854), and lock was not applicable because the clone
 had no locked limits beside it.
+
+2.7 Directed runs of the second review (bench sign-off at fd63093)
+------------------------------------------------------------------
+
+Three cases of a second review of the architecture got directed runs:
+test=ring (a repair at the head of a ring with 18 live checkpoints),
+test=arbitration (the port that has waited longer takes the bubble) and
+test=slots (waiting BTB reads meet read and write slots). The bench
+holds twelve runs, so they join redirect and conflicts. Each run fails
+on a copy of the RTL with its rule removed (``make bench-cases``). The
+bench's bound on a BTB read with training slots became the specified 13
+cycles, and the directed worst case of specification 2.6 reached
+exactly 13. ``make signoff-bench`` then gave the figures below.
+
+============ ========================== ==========================
+Check        Run 7 (a0c9889)            fd63093
+============ ========================== ==========================
+bench        16 of 16                   16 of 16
+coverage     3 of 3                     3 of 3 (lines 99.6%)
+mutants      26 of 30 and 18 of 20      28 of 30 and 18 of 20
+============ ========================== ==========================
+
+The design was not changed. The survivors are listed in the README.
+
+2.8 ECO A on the routed database (run 9)
+----------------------------------------
+
+ECO A puts an XNOR gate (an XOR where an inverter after the target
+register feeds both the fold and the training register) between each
+update target register bit from 2 to 47 and the repair fold, with the
+update PC register of the same bit as second input: 54 gates, placed
+next to their fold cells while every other cell is locked, and only
+the nets that they touch are routed again. The paths through the fold
+had over 700 ps of slack before the change and over 380 ps after it,
+and setup, hold and the router's check did not move (setup +31.8 ps,
+hold +18.7 ps at FF, no violation).
+
+A first equivalence job of the ECO netlist against the patched RTL took
+its hints from the base synthesis and ended without an answer after 40
+minutes (two registers without a partner, 53 unknown). With the hints
+of the patched RTL's own synthesis the job proves the final netlist
+equal in under a minute, so each revision now synthesizes its RTL for
+the checks.
+
+2.9 ECO B on ECO A's database (runs 10 to 13)
+---------------------------------------------
+
+ECO B's logic is a module cut at the registers and ports that it reads
+(eco/itp_barrier_cut.sv), synthesized alone, and added to the database
+cell by cell. Its flops become scan flops, are named from the register
+record of the patched RTL's synthesis and are spliced into the chain
+beside the flops that they read. Four OR gates join the BARRIER word
+into the APB read data, and an AND term forces the F3 hit register.
+
+=== ==================================== ============================================
+Run Result                               Cause and fix
+=== ==================================== ============================================
+10  setup -4.9 ps, u_barrier.remaining    fetch_rsp_ready arrives 470 ps into the cycle
+                                          and ran through the pop into the drain
+                                          count. The pop is registered in the RTL
+                                          patch, and the count lags by a cycle.
+11  clock slew 103 ps (limit 60) on 16    13 new flops hung on one leaf, and the cut
+    pins; 21 pins over the 320 ps slew   logic was sized without wires, with the
+    limit; clock tree changed             core reset now driving it unbuffered. Each
+                                          flop takes the nearest leaf, two at most a
+                                          leaf; the added flops are listed under the
+                                          frozen table's exceptions.
+12  336 repair cells, hold -2.1 ps at    repair_design ran over the whole design on
+    FF on u_barrier.barrier_seen[0]       placement estimates. Repair is now limited to
+                                          the new cells and their nets, and a second
+                                          hold round runs on the routed wires.
+13  154 cells, setup +41.3 ps, hold      final database of revision B0
+    +15.5 ps at FF, no router violation
+=== ==================================== ============================================
+
+After run 13 the revision checks passed the revision's
+design description to the layout checks, which rebuilt the base netlist
+from the ECO A RTL and the layout from it. The damaged databases were
+rebuilt from the base RTL, which gave the earlier figures again (ECO A
+route setup +31.8 ps, hold +18.7 ps), and tools.mk now refuses a
+revision's description with the base synthesis folder. A whole sign-off
+of ECO A that had started on the damaged files was stopped (run 14)
+and run again (run 15).
+
+2.10 Whole sign-off of A0 and B0 (runs 16 to 18)
+------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 3c4b8c2 rebuilt
+nothing, signed off the base, then ECO A, then ECO B, and ran the
+project's own checks and the equivalence job of each revision. The base
+repeats run 7 to the last digit of every figure except the idle ratio
+(10.51%, from the changed workload loops of the bench) and the mutation
+score (28 of 30). ECO A passes every check. ECO B failed one.
+
+.. code-block:: text
+
+   SIGNOFF PASS hortensia_itp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hortensia_itp-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL hortensia_itp-eco_b (not signed off): 28 passed; failed: clocks; ...
+   fail slew/func/TT: 82.18 ps (at most 60), u_barrier.remaining[5]$_SDFFE_PP0P_/CLK; 4 of 10885 pins over
+
+The leaf for each new flop had been chosen by the place of its driver,
+so four flops hung at the far end of long leaf wires. The leaf is now
+chosen by the centroid of its sinks, and the flop is placed there before
+legalization (run 17). The sign-off clock, frozen, electrical and slack
+checks then passed on that layout, and ECO B was signed off alone at
+commit 2133c54 (run 18), which changed nothing but flow/eco_b.tcl.
+
+Run 18 (``make signoff-eco-b checks-eco-b equiv-eco-b``, sign-off with
+--record) gave SIGNOFF PASS for ECO B with 29 checks passed in 28
+minutes. The frozen table's figures are 158 cells added and none moved,
+removed or resized. The figures of the three revisions are given below.
+
+==================== ============ ============ ============
+Figure               A0 (run 16)  ECO A (16)   ECO B (18)
+==================== ============ ============ ============
+Setup WNS at SS      +33.5 ps     +33.9 ps     +41.0 ps
+Hold WNS at FF       +16.7 ps     +18.1 ps     +18.2 ps
+Shift setup at SS    +906 ps      +906 ps      +883 ps
+Port-register skew   10.9 ps      10.9 ps      14.2 ps
+Power (workload)     37.8 mW      37.8 mW      37.8 mW
+IR drop              0.60%        0.60%        0.60%
+Utilization          45.8%        45.8%        45.9%
+Cells changed        n/a          54           158
+Mutants caught       28/30, 18/20 28/30, 18/20 27/30, 18/20
+Idle ratio (own)     10.51%       10.46%       10.79%
+Scan shift (own)     2,720 cycles 2,720 cycles 2,746 cycles
+==================== ============ ============ ============
+
+The project's own checks passed on every revision: four-state reset
+simulation, scan shift through the nine chains with no mismatch, idle
+ratio, SLVT share 0.00% and the final outline at 1.479:1. The
+equivalence jobs of both ECO revisions against their patched RTL ended
+EQUIVALENT in under a minute each. Not run: make signoff as a whole at
+commit 2133c54, since that commit changed only ECO B's layout script.
 

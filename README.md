@@ -7,7 +7,10 @@ unique 48-bit targets in a deduplicated eight-bank target store. The
 core's BTB reads the same store on two ports, and branch-unit updates
 repair the history from 20 checkpoints per thread and train both tables
 through a 16-entry queue. The block is built flat in ASAP7 at 850 MHz,
-with ten SRAM macros.
+with ten SRAM macros. Revision A0 is the base layout. Revision B0 adds
+two functional changes made as scripts on the routed database: ECO A
+inserts the fold of target XOR branch PC on a repair, and ECO B adds a
+per-thread prediction barrier in the APB register BARRIER.
 
 ![layout](doc/layout.png)
 
@@ -19,36 +22,43 @@ the picture from the final layout.
 
 ## Targets and results
 
-The base revision gives SIGNOFF PASS. All figures below come from run 7
-of [runs/](runs/README.rst), `make signoff SIGNOFF_FLAGS=--record` at
-commit a0c9889: the sign-off command's report (excerpt in
-[runs/signoff-run7.txt](runs/signoff-run7.txt)) and the project's own
-checks in the same make run. Timing is from extracted parasitics with 5%
-OCV and 10% on the SRAMs, whose Liberty is typical only, so paths that
-touch the SRAMs are estimates.
+All three revisions give SIGNOFF PASS. The base and ECO A figures come
+from run 16 of [runs/](runs/README.rst), `make signoff
+SIGNOFF_FLAGS=--record` at commit 3c4b8c2, which signed off the base,
+then ECO A, then ECO B, and ran the project's own checks for each. ECO B
+failed the clock slew check there, and after a fix in its layout script
+it was signed off with its own checks as run 18 at commit 2133c54
+(`make signoff-eco-b checks-eco-b equiv-eco-b`). The verdict lines are
+in [runs/signoff-runs16-18.txt](runs/signoff-runs16-18.txt). Timing is
+from extracted parasitics with 5% OCV and 10% on the SRAMs, whose
+Liberty is typical only, so paths that touch the SRAMs are estimates.
 
-| Target | Limit | Result |
-|---|---|---|
-| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +33.5 ps slack |
-| Hold at SS and FF | 8 ps uncertainty | +50.1 ps SS, +16.7 ps FF |
-| Scan shift, both clocks | 10 ns | setup +906 ps, hold +16.7 ps |
-| Port budgets, port-register skew | locked limits, 5% or 30 ps | sdc pass, port skew 10.9 ps |
-| clk to pclk crossings | bounded, synchronized | crossings pass (8 items) |
-| Throughput | 1 prediction and 2 BTB reads a cycle | 1.0 and 2.0 |
-| Prediction and BTB read latency | 6 and 4 cycles at most | 5 and 3 cycles |
-| Outline | near 1.5:1 at 46% | 1.479:1 at 45.8% |
-| Routing layers | M1 to M7 | nothing above M7, no router violation |
-| Static IR drop | 3% per rail | 0.61% (3.8 mV) |
-| SLVT share | 25% of cells at most | 0.00% |
-| Idle standard-cell power | 14% of full load at most | 10.96% |
-| Full scan | every flop but the reset synchronizers | 9 chains, 10,858 flops, shift simulation clean |
-| DRC and LVS | no error beyond a stock block's | pass |
-| Size | about 48,000 cells planned | 23,893 cells (specification section 12) |
+| Target | Limit | A0 base | B0 ECO A | B0 ECO B |
+|---|---|---|---|---|
+| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +33.5 ps | +33.9 ps | +41.0 ps |
+| Hold at SS and FF | 8 ps uncertainty | +50.1 ps SS, +16.7 ps FF | +50.1 ps SS, +18.1 ps FF | +50.1 ps SS, +18.2 ps FF |
+| Scan shift, both clocks | 10 ns | setup +906 ps | setup +906 ps | setup +883 ps |
+| Port-register skew | 5% of the period or 30 ps | 10.9 ps | 10.9 ps | 14.2 ps |
+| clk to pclk crossings | bounded, synchronized | pass | pass | pass (two more) |
+| Throughput | 1 prediction and 2 BTB reads a cycle | 1.0 and 2.0 | 1.0 and 2.0 | 1.0 and 2.0 |
+| Prediction and BTB read latency | 6 and 4 cycles at most | 5 and 3 | 5 and 3 | 5 and 3 |
+| Outline | near 1.5:1 at 46% | 1.479:1 at 45.8% | 1.479:1 at 45.8% | 1.479:1 at 45.9% |
+| Routing layers | M1 to M7 | no router violation | no router violation | no router violation |
+| Static IR drop | 3% per rail | 0.60% (3.8 mV) | 0.60% (3.8 mV) | 0.60% (3.8 mV) |
+| SLVT share | 25% of cells at most | 0.00% | 0.00% | 0.00% |
+| Idle standard-cell power | 14% of full load at most | 10.51% | 10.46% | 10.79% |
+| Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | 9 chains, shift clean |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass |
+| ECO size | 300 cells added or moved at most | n/a | 54 cells | 158 cells |
+| Equivalence with its RTL | proved | pass | pass | pass |
+| Size (logic cells, sign-off count) | about 48,000 cells planned | 23,872 | 23,923 | 24,031 |
 
-The planned size of about 48,000 cells is corrected to the measured
-23,893 (23,883 standard cells and 10 macros) as the specification
-allows. CHECKPOINTS is already at its largest accepted value and nothing
-is added to reach a size.
+The planned size of about 48,000 cells is corrected to the 23,893 cells
+of the frozen RTL's synthesis (23,883 standard cells and 10 macros) as
+the specification allows. CHECKPOINTS is already at its largest accepted
+value and nothing is added to reach a size. Each B0 revision is proved equal to its
+patched RTL twice, by the sign-off command's equivalence and RTL checks
+and by `make equiv-eco-a` and `make equiv-eco-b`.
 
 ## Build and test
 
@@ -61,13 +71,20 @@ checks, synthesis, the layout flow through placement and scan stitching,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout and the floorplan and scan check with
 its failing cases, and the directed bench runs on RTL copies that break
-their rules (`make bench-cases`), 13 minutes on 6 threads from an empty
-build folder.
+their rules (`make bench-cases`), 14 minutes on 4 threads from an empty
+build folder and an empty HOME (commit 7ccaba5).
+
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
 reset simulation, the floorplan and scan check, the scan shift
 simulation, the idle power ratio, the SLVT share and the final outline,
-each with a bad input that must fail.
+each with a bad input that must fail. It then builds revision B0 and
+signs it off the same way: `make eco-a` and `make eco-b` patch a copy of
+rtl/ and tb/ with eco/eco_a.patch and eco/eco_b.patch, run
+flow/eco_a.tcl and flow/eco_b.tcl on the routed database of the
+revision before, and write their GDS and views under
+build/hortensia_itp-eco_a and build/hortensia_itp-eco_b. The whole run
+took about 90 minutes on eight threads in run 16.
 
 The project needs the installed sign-off command `signoff` (1.6d),
 OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, OpenROAD,
@@ -87,27 +104,35 @@ lists with their versions and the steps they run.
 
 ## Status
 
-The RTL is frozen at commit 1ebd725, and the outline is derived from the
-routed cell area of that RTL. signoff/pending lists no open item. The
-design is flat, so the sign-off command's timing is already flat timing.
-`make signoff` from a clean checkout of commit a0c9889 rebuilt every
-stage and gave the same figures as run 7 (run 8 in runs/).
+The base RTL is frozen at commit 1ebd725, and the outline is derived
+from the routed cell area of that RTL. Revision B0 changes the routed
+database only through the two ECO scripts, with the pins, outline, power
+grid and clock tree of the database before it, and its new flops on
+existing clock leaves and scan chains. ECO A awaits performance-model
+approval from the core architects. signoff/pending lists no open item.
+The design is flat, so the sign-off command's timing is already flat
+timing.
 
-Not done yet: the two functional changes ECO A and ECO B of revision B0
-and their sign-off configurations. The weaknesses known today are these.
+The weaknesses known today are these.
 
 - Two mutants of the draw over all modules and two of the control draw
-  survive, within the bars (28 of 30 and 18 of 20 caught, sign-off bench
-  run at commit fd63093). Holding an ITT SRAM's chip enable on, and
-  taking the reset away from bank 2's btb0 read owner or from the FIFO
-  head's hit bit, change nothing at the ports, since no response leaves
-  before those registers are written again. The survivor that holds the
-  status handshake's acknowledge term at 1 is not explained. The
-  interface does not say when a BTB port's ready must be high, so the
-  testbench does not fail cycles in which the port lowers it with no read
-  waiting.
+  survive on the base, within the bars (28 of 30 and 18 of 20 caught,
+  run 16); ECO A catches the same, and ECO B 27 of 30 and 18 of 20
+  (run 18).
+  Holding an ITT SRAM's chip enable on, and taking the reset away from
+  bank 2's btb0 read owner or from the FIFO head's hit bit, change
+  nothing at the ports, since no response leaves before those registers
+  are written again. The survivor that holds the status handshake's
+  acknowledge term at 1 is not explained. The interface does not say
+  when a BTB port's ready must be high, so the testbench does not fail
+  cycles in which the port lowers it with no read waiting.
 - The store read-back of test=slots was not seen to fail on a bad input.
   Its bad RTL copy is caught by the per-read target check instead.
+- The ECO B bench knows the first forced request only within about nine
+  clk cycles, since the interface allows the BARRIER write's edge and
+  the synchronizer's uncertainty. Coverage and mutants are measured on
+  each revision's patched bench, but the barrier was not run together
+  with a cleared ENABLE, an INVALIDATE sweep or a write during rst_n.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. It meets its budget with margin.
 - The APB slave starts an access on `apb_psel` and never reads
