@@ -848,8 +848,10 @@ is read as ACTIVE.
 
 presetn alone clears the barrier bits, and rst_n clears the drain counts.
 The change adds 23 flops (2 barrier bits, 4 synchronizer flops each way,
-2 edge flops, 8 count flops, 2 drained flops and the registered pop) and
-about 100 gates.
+2 edge flops, 8 count flops, 2 drained flops and the registered pop),
+76 gates of the cut logic and 4 OR gates into the APB read data. The
+layout adds 55 buffers and delay cells for slew and hold on the new
+nets, 158 cells in all.
 Each new flop joins the nearest leaf of the ungated tree of its clock,
 at most two new flops a leaf, because one leaf cannot take a dozen more
 sinks within the clock slew limit. Each group joins the scan chain
