@@ -87,3 +87,13 @@ max    = 6
 [[goal]]
 figure = "bench_btb_latency_cycles"
 max    = 4
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Die at 46% utilization of the routed standard cells and SRAMs of the
+# frozen RTL, with 3% for the growth of the checkpoint rings.
+[[goal]]
+figure = "die_area_um2"
+max    = 34500
