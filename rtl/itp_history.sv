@@ -42,35 +42,42 @@ module itp_history
   output logic [1:0]                   clock_enable
 );
 
-  localparam logic [CKPT_BITS-1:0] LAST  = CKPT_BITS'(CHECKPOINTS - 1);
-  localparam logic [CKPT_BITS:0]   DEPTH = (CKPT_BITS + 1)'(CHECKPOINTS);
+  // The ring has two entries more than the live limit, so the two
+  // entries behind the head are never reallocated while a repair at the
+  // head still needs their histories for the next two predictions.
+  localparam logic [CKPT_BITS-1:0] LAST  = CKPT_BITS'(RING_ENTRIES - 1);
+  localparam logic [CKPT_BITS:0]   DEPTH = (CKPT_BITS + 1)'(RING_ENTRIES);
+  localparam logic [CKPT_BITS:0]   LIMIT = (CKPT_BITS + 1)'(CHECKPOINTS);
 
-  // Two entries behind the head are kept, because a repair at the head
-  // hashes their stored histories for the next two predictions.
-  localparam logic [CKPT_BITS:0]   LIMIT = (CKPT_BITS + 1)'(CHECKPOINTS - 2);
+  if (RING_ENTRIES > (1 << CKPT_BITS)) begin : g_ring_too_large
+    $error("ring of %0d entries does not fit %0d-bit checkpoint ids", RING_ENTRIES, CKPT_BITS);
+  end
 
   logic [1:0][CKPT_BITS-1:0]         head;
   logic [1:0][CKPT_BITS:0]           count;
-  logic [1:0][CHECKPOINTS-1:0]       resolved;
+  logic [1:0][RING_ENTRIES-1:0]      resolved;
+  logic [1:0][RING_ENTRIES-1:0]      written;
   logic [1:0][HISTORY_BITS-1:0]      history;
-  checkpoint_t                       stored [2][CHECKPOINTS];
+  checkpoint_t                       stored [2][RING_ENTRIES];
 
   // ====================================================================
   // Update lookup
   // ====================================================================
 
-  logic [CHECKPOINTS-1:0] u1_select;
-  checkpoint_t            u1_entry;
-  logic                   u1_in_range;
-  logic [CKPT_BITS:0]     u1_difference;
-  logic [CKPT_BITS:0]     u1_offset;
-  logic                   u1_live;
-  logic                   u1_resolved;
-  logic                   u1_repair;
+  logic [RING_ENTRIES-1:0] u1_select;
+  checkpoint_t             u1_entry;
+  logic                    u1_in_range;
+  logic [CKPT_BITS:0]      u1_difference;
+  logic [CKPT_BITS:0]      u1_offset;
+  logic                    u1_in_f1;
+  logic                    u1_written;
+  logic                    u1_live;
+  logic                    u1_resolved;
+  logic                    u1_repair;
 
   always_comb begin
     u1_entry = '0;
-    for (int c = 0; c < CHECKPOINTS; c++) begin
+    for (int c = 0; c < RING_ENTRIES; c++) begin
       u1_select[c] = (u1_ckpt == CKPT_BITS'(c));
       u1_entry     = u1_entry | (stored[u1_thread][c] & {$bits(checkpoint_t){u1_select[c]}});
     end
@@ -79,7 +86,11 @@ module itp_history
   assign u1_in_range   = (u1_ckpt <= LAST);
   assign u1_difference = {1'b0, u1_ckpt} - {1'b0, head[u1_thread]};
   assign u1_offset     = u1_difference[CKPT_BITS] ? u1_difference + DEPTH : u1_difference;
-  assign u1_live       = u1_in_range & (u1_offset < count[u1_thread]);
+  // A checkpoint takes updates only once F4 has written its history. In
+  // F1 its written bit still belongs to the entry's previous use.
+  assign u1_in_f1      = f1_valid & (f1_thread == u1_thread) & (f1_ckpt == u1_ckpt);
+  assign u1_written    = |(written[u1_thread] & u1_select) & ~u1_in_f1;
+  assign u1_live       = u1_in_range & (u1_offset < count[u1_thread]) & u1_written;
   assign u1_resolved   = |(resolved[u1_thread] & u1_select);
   assign u1_resolve    = u1_valid & u1_live & ~u1_resolved;
   assign u1_drop       = u1_valid & ~u1_resolve;
@@ -106,7 +117,7 @@ module itp_history
 
   always_comb begin
     lagged_stored = '0;
-    for (int c = 0; c < CHECKPOINTS; c++) begin
+    for (int c = 0; c < RING_ENTRIES; c++) begin
       lagged_stored = lagged_stored | (stored[f1_thread][c].history & {HISTORY_BITS{f1_lag_ckpt == CKPT_BITS'(c)}});
     end
   end
@@ -135,10 +146,10 @@ module itp_history
     assign thread_alloc  = alloc & (alloc_thread == 1'(t));
     assign thread_repair = kill[t];
 
-    // Head codes 20 to 31 are unused and read as unresolved, not past the vector
+    // Head codes 22 to 31 are unused and read as unresolved, not past the vector
     always_comb begin
       head_resolved = 1'b0;
-      for (int c = 0; c < CHECKPOINTS; c++) begin
+      for (int c = 0; c < RING_ENTRIES; c++) begin
         head_resolved = head_resolved | (resolved[t][c] & (head[t] == CKPT_BITS'(c)));
       end
     end
@@ -192,11 +203,12 @@ module itp_history
     assign tail[t]  = thread_tail;
     assign count[t] = thread_count;
 
-    // Resolved bits
-    logic [CHECKPOINTS-1:0] thread_resolved;
+    // Resolved and written bits
+    logic [RING_ENTRIES-1:0] thread_resolved;
+    logic [RING_ENTRIES-1:0] thread_written;
 
     always_ff @(posedge ckpt_clk[t]) begin
-      for (int c = 0; c < CHECKPOINTS; c++) begin
+      for (int c = 0; c < RING_ENTRIES; c++) begin
         if (reset) begin
           thread_resolved[c] <= 1'b0;
         end else if (u1_resolve && (u1_thread == 1'(t)) && u1_select[c]) begin
@@ -207,7 +219,20 @@ module itp_history
       end
     end
 
+    always_ff @(posedge ckpt_clk[t]) begin
+      for (int c = 0; c < RING_ENTRIES; c++) begin
+        if (reset) begin
+          thread_written[c] <= 1'b0;
+        end else if (f1_valid && (f1_thread == 1'(t)) && (f1_ckpt == CKPT_BITS'(c))) begin
+          thread_written[c] <= 1'b0;
+        end else if (f4_write && (f4_ckpt == CKPT_BITS'(c))) begin
+          thread_written[c] <= 1'b1;
+        end
+      end
+    end
+
     assign resolved[t] = thread_resolved;
+    assign written[t]  = thread_written;
 
     // History register
     assign f4_write = f4_valid & (f4_thread == 1'(t));
@@ -233,9 +258,9 @@ module itp_history
     assign write_data.folds   = f4_folds;
     assign write_data.record  = f4_record;
 
-    for (genvar c = 0; c < CHECKPOINTS; c++) begin : g_ckpt
+    for (genvar c = 0; c < RING_ENTRIES; c++) begin : g_ckpt
       itp_checkpoint #(
-        .CLEAR_ON_RESET (c >= CHECKPOINTS - LAG)
+        .CLEAR_ON_RESET (c >= RING_ENTRIES - LAG)
       ) u_checkpoint (
         .clk        (ckpt_clk[t]),
         .reset      (reset),
@@ -245,6 +270,14 @@ module itp_history
         .data       (stored[t][c])
       );
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+      if (!reset && (thread_count > (CKPT_BITS + 1)'(CHECKPOINTS))) begin
+        $error("thread %0d holds %0d live checkpoints", t, thread_count);
+      end
+    end
+`endif
 
     assign clock_enable[t] = (f1_valid & (f1_thread == 1'(t)))
                            | f4_write

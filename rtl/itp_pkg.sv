@@ -9,6 +9,7 @@ package itp_pkg;
   // ====================================================================
 
   localparam int CHECKPOINTS  = 20;
+  localparam int RING_ENTRIES = CHECKPOINTS + 2;
   localparam int CKPT_BITS    = 5;
   localparam int HISTORY_BITS = 96;
   localparam int ADDR_BITS    = 48;
@@ -133,11 +134,11 @@ package itp_pkg;
   // ====================================================================
 
   function automatic logic [CKPT_BITS-1:0] ring_next(input logic [CKPT_BITS-1:0] position);
-    return (position == CKPT_BITS'(CHECKPOINTS - 1)) ? '0 : position + 1'b1;
+    return (position == CKPT_BITS'(RING_ENTRIES - 1)) ? '0 : position + 1'b1;
   endfunction
 
   function automatic logic [CKPT_BITS-1:0] ring_lag(input logic [CKPT_BITS-1:0] position);
-    return (position < CKPT_BITS'(LAG)) ? position + CKPT_BITS'(CHECKPOINTS - LAG) : position - CKPT_BITS'(LAG);
+    return (position < CKPT_BITS'(LAG)) ? position + CKPT_BITS'(RING_ENTRIES - LAG) : position - CKPT_BITS'(LAG);
   endfunction
 
   function automatic logic [1:0] saturate_up(input logic [1:0] value);
