@@ -36,19 +36,22 @@ export FUNC_SDC              = constraints/func.sdc
 
 # Core outline, width by height, in um. Both sides are whole multiples
 # of 0.432 (site and M5 pitch) and 2.16 (row and M4 pitch). The growth
-# from synthesis is 30%, above the plan's 15 to 25%, because registers
+# from synthesis is 34%, above the plan's 15 to 25%, because registers
 # are 45% of the cells and each gains 0.0729 um2 in the scan swap.
 #
-#   synthesized cells       4,722 um2   24,321 cells, 10,863 registers
-#   scan swap                 792 um2   10,859 flops, +16.8%
-#   placement repair          220 um2   +4.7%, first placement
-#   tree and hold buffers     400 um2   +8.5%, estimate
+#   synthesized cells       4,775 um2   24,925 cells, 11,422 registers
+#   scan swap                 833 um2   11,418 flops, +17.4%
+#   placement repair          274 um2   +4.9%, first placement
+#   tree and hold buffers     400 um2   +8.4%, estimate
 #   taps                      132 um2
 #   macros                  8,427 um2   2 x 1,404.5 + 8 x 702.2
-#   final total            14,693 um2
-#   core at 46%            31,941 um2   217.3 x 146.9 um at 1.48 : 1
-export CORE_WIDTH            = 217.296
-export CORE_HEIGHT           = 146.88
+#   final total            14,841 um2
+#   core at 46%            32,263 um2
+#   core chosen            32,836 um2   220.3 x 149.0 um at 1.48 : 1
+#
+# The die, with the pin margin, is 224.64 x 153.36 um (34,451 um2).
+export CORE_WIDTH            = 220.32
+export CORE_HEIGHT           = 149.04
 
 # The pins sit in a margin of one 2.16 um step around the core.
 export CORE_MARGIN           = 2.16
