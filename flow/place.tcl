@@ -27,6 +27,25 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Every switching port gets its own buffer, so the outside load and
 # slew never reach the port registers directly.
 buffer_ports
+
+# Timing-driven placement can already have put a buffer on an input,
+# which buffer_ports then takes as that port's buffer. Later repairs see
+# it as an ordinary buffer and may remove it, so it is kept by hand.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]] && ![string match input* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    puts "port buffer [$inst getName] on [$bterm getName] kept"
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
