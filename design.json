@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=redirect+ring", "+test=training", "+test=updates", "+test=enable", "+test=resets", "+test=conflicts+arbitration+slots", "+test=apb", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=redirect+ring", "+test=training", "+test=updates+early_update", "+test=enable", "+test=resets", "+test=conflicts+arbitration+slots", "+test=apb", "+test=sweep", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/itp_model_pkg.sv",

@@ -207,7 +207,8 @@ module hortensia_itp_tb;
   // fetch
   request_t      fetch_queue[$];
   int            order_counter;
-  int            fetch_order_of[2][CHECKPOINTS];
+  int            fetch_order_of[2][RING_ENTRIES];
+  int            accepted_at[2][RING_ENTRIES];
   bit [47:0]     program_pc[2][$];
   bit [47:0]     saved_pc[2][$];
   bit [47:0]     saved_target[2][$];
@@ -253,6 +254,7 @@ module hortensia_itp_tb;
   int            drive_update_position;
   int            repairs_seen;
   int            updates_applied;
+  int            last_update_cycle;
   update_kind_e  last_update_kind;
   int            kill_offsets[5];
 
@@ -420,6 +422,14 @@ module hortensia_itp_tb;
     return program_target[thread][where % program_target[thread].size()];
   endfunction
 
+  function automatic int ring_size();
+    return model.threads[0].ring_entries;
+  endfunction
+
+  function automatic int ring_entry(int serial);
+    return serial % ring_size();
+  endfunction
+
   task automatic drive_cycle();
     bit chosen;
     bit found;
@@ -461,7 +471,7 @@ module hortensia_itp_tb;
     if (!rst_n && drive_in_reset) begin
       drive_update_valid      = 1'b1;
       drive_update.thread     = random_bit();
-      drive_update.checkpoint = 5'(random32() % CHECKPOINTS);
+      drive_update.checkpoint = 5'(random32() % RING_ENTRIES);
       drive_update.mispredict = 1'b1;
       drive_update.pc         = random_pc();
       drive_update.target     = random_pc();
@@ -737,7 +747,7 @@ module hortensia_itp_tb;
 
     request.order        = order_counter++;
     request.thread       = thread;
-    request.serial     = model.accept(thread);
+    request.serial       = model.accept(thread, cycle);
     request.epoch        = model.threads[thread].epoch;
     request.pc           = fetch_req_pc;
     request.accepted     = cycle;
@@ -750,7 +760,8 @@ module hortensia_itp_tb;
     request.position     = drive_fetch_position;
     request.actual       = program_target_at(thread, drive_fetch_position);
     fetch_queue.push_back(request);
-    fetch_order_of[thread][request.serial % CHECKPOINTS] = request.order;
+    fetch_order_of[thread][ring_entry(request.serial)] = request.order;
+    accepted_at[thread][ring_entry(request.serial)]    = cycle;
 
     if (!request.discard) begin
       position[thread]   = drive_fetch_position + 1;
@@ -791,7 +802,7 @@ module hortensia_itp_tb;
       return;
 
     request = fetch_queue.pop_front();
-    slot    = request.serial % CHECKPOINTS;
+    slot    = ring_entry(request.serial);
 
     if (fetch_rsp_ckpt !== 5'(slot))
       fail($sformatf("thread %0d response checkpoint %0d, expected %0d", request.thread, fetch_rsp_ckpt, slot));
@@ -838,8 +849,8 @@ module hortensia_itp_tb;
         end
       end
       if (!matched)
-        fail($sformatf("thread %0d pc %h accepted in cycle %0d: response %0d/%h, allowed (hit/target)%s",
-                       request.thread, request.pc, request.accepted, fetch_rsp_hit, fetch_rsp_target, allowed));
+        fail($sformatf("thread %0d checkpoint %0d pc %h accepted in cycle %0d: response %0d/%h, allowed (hit/target)%s",
+                       request.thread, slot, request.pc, request.accepted, fetch_rsp_hit, fetch_rsp_target, allowed));
     end
     f3_filled[(request.accepted + 3) & 63] = 1'b1;
 
@@ -880,7 +891,8 @@ module hortensia_itp_tb;
     kind   = model.update(thread, drive_update.checkpoint, drive_update.mispredict,
                           drive_update.pc, drive_update.target, cycle, repaired);
     updates_applied++;
-    last_update_kind = kind;
+    last_update_cycle = cycle;
+    last_update_kind  = kind;
     if (log_stalls && drive_injected)
       update_cycles.push_back(cycle);
     if (window_on && kind == UPDATE_QUEUED)
@@ -901,7 +913,7 @@ module hortensia_itp_tb;
       end
 
     // everything younger is off the path, and fetch restarts behind it
-    order = fetch_order_of[thread][repaired % CHECKPOINTS];
+    order = fetch_order_of[thread][ring_entry(repaired)];
     foreach (fetch_queue[i])
       if (fetch_queue[i].thread == thread && fetch_queue[i].order > order)
         fetch_queue[i].discard = 1'b1;
@@ -910,7 +922,7 @@ module hortensia_itp_tb;
         branches.delete(i);
     for (int i = update_inject.size() - 1; i >= 0; i--)
       if (update_inject[i].thread == thread && update_inject[i].from_branch &&
-          fetch_order_of[thread][update_inject[i].checkpoint % CHECKPOINTS] > order)
+          fetch_order_of[thread][update_inject[i].checkpoint % RING_ENTRIES] > order)
         update_inject.delete(i);
     if (drive_update_position >= 0)
       position[thread] = drive_update_position + 1;
@@ -1533,6 +1545,7 @@ module hortensia_itp_tb;
     drive_update_position = -1;
     repairs_seen          = 0;
     updates_applied       = 0;
+    last_update_cycle     = -10;
     last_update_kind      = UPDATE_DROPPED;
     kill_offsets          = '{default: 0};
     btb_ready_unexplained = '{0, 0};
@@ -1561,8 +1574,10 @@ module hortensia_itp_tb;
     apb_error             = 1'b0;
     apb_data              = '0;
     for (int t = 0; t < 2; t++)
-      for (int c = 0; c < CHECKPOINTS; c++)
+      for (int c = 0; c < RING_ENTRIES; c++) begin
         fetch_order_of[t][c] = 0;
+        accepted_at[t][c]    = 0;
+      end
     for (int i = 0; i < 64; i++) begin
       f3_filled[i] = 1'b0;
       f3_any[i]    = 1'b0;
@@ -1786,16 +1801,20 @@ module hortensia_itp_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // ring: a repair at the head with 18 checkpoints live
+  // ring: a repair at the head with 20 checkpoints live
   // ----------------------------------------------------------------------
 
-  // A thread is brought to 18 live checkpoints, the oldest (c) at a chosen
-  // ring entry, while a 19th request waits on the port. The branch at c is
-  // one the tables have never seen, so it misses, and its mispredict with a
-  // new target restarts the path. Predictions c+1 to c+3 must then hit
-  // their trained loop targets, since the first two hash the histories
-  // kept in entries c-2 and c-1. A wrong-path history written into those
-  // entries would hold the miss at c and give an untrained context.
+  // A thread is brought to 20 live checkpoints, the oldest (c) at a chosen
+  // ring entry, while a 21st request waits on the port with ready low. The
+  // path before c is a trained loop whose predictions hit. The branch at c
+  // is new, so it misses, and its mispredict reaches the port only after
+  // the 20th response has left. Predictions c+1 to c+3 must then hit their
+  // loop targets, since c+1 and c+2 hash the histories kept in entries c-2
+  // and c-1. A ring of 20 entries would hold the histories of c+18 and c+19
+  // there, and the bench requires these to give other hashes. Updates
+  // naming the last two entries, 20 and 21, must be resolved. Last, rst_n
+  // is applied with the rings wrapped and the first predictions after it
+  // are checked (C1).
 
   task automatic test_ring();
     bit [7:0] sets[$] = '{8'h1D, 8'h2E, 8'h3F, 8'h4A, 8'h5B, 8'h6C};
@@ -1808,27 +1827,36 @@ module hortensia_itp_tb;
     unroll_loop(1, 20000);
     warm_loops(6000);
 
-    // thread 0 alone, c inside the ring and at the wrap
+    // updates for the last two entries
+    last_entries();
+
+    // thread 0 alone, c inside the ring and around the wrap
     fetch_mode = 2;
     ring_pass('{1'b1, 1'b0}, '{7, 0});
-    ring_pass('{1'b1, 1'b0}, '{1, 0});
-    ring_pass('{1'b1, 1'b0}, '{18, 0});
+    ring_pass('{1'b1, 1'b0}, '{0, 0});
+    ring_pass('{1'b1, 1'b0}, '{21, 0});
+    ring_pass('{1'b1, 1'b0}, '{2, 0});
 
     // thread 1 alone
     fetch_mode = 3;
-    ring_pass('{1'b0, 1'b1}, '{0, 19});
-    ring_pass('{1'b0, 1'b1}, '{0, 2});
+    ring_pass('{1'b0, 1'b1}, '{0, 20});
+    ring_pass('{1'b0, 1'b1}, '{0, 1});
 
     // the other thread fetching and resolving meanwhile
     fetch_mode = 0;
-    ring_pass('{1'b1, 1'b0}, '{0, 0});
+    ring_pass('{1'b1, 1'b0}, '{12, 0});
     ring_pass('{1'b0, 1'b1}, '{0, 17});
 
     // both threads at the limit, repaired in consecutive cycles
-    ring_pass('{1'b1, 1'b1}, '{12, 5});
-
+    ring_pass('{1'b1, 1'b1}, '{16, 9});
+    ring_pass('{1'b1, 1'b1}, '{21, 0});
     drain(3000);
     check_counters();
+
+    // rst_n after the rings have wrapped
+    assert_rst_n(10);
+    wait_for_credits(400);
+    reset_entries();
   endtask
 
   // the loop written out as a line, so that one visit can be changed
@@ -1854,7 +1882,7 @@ module hortensia_itp_tb;
     forever begin
       while (cycle - start < 2000 && !thread_settled(thread))
         @(posedge clk);
-      ahead = (entry - model.threads[thread].tail % CHECKPOINTS + CHECKPOINTS) % CHECKPOINTS;
+      ahead = (entry - ring_entry(model.threads[thread].tail) + ring_size()) % ring_size();
       if (ahead == 0 || cycle - start >= 2000)
         break;
       fetch_stop[thread] = position[thread] + ahead;
@@ -1864,9 +1892,74 @@ module hortensia_itp_tb;
       fail($sformatf("bench: thread %0d not parked at checkpoint %0d", thread, entry));
   endtask
 
+  // Thread 0 takes the branches at the last two entries with their updates
+  // held. The update for the last entry is a mispredict with the predicted
+  // target, which moves the tail to entry 0, and the one before it is
+  // correct. Both must be resolved, with no error bit and their credits
+  // back, and the next request takes entry 0.
+  task automatic last_entries();
+    int last;
+    int first_position;
+    int dropped_before;
+    int errors_before;
+    int start;
+
+    last       = ring_size() - 1;
+    fetch_mode = 2;
+    park_thread(0, last - 1);
+    first_position = position[0];
+    dropped_before = model.dropped;
+    errors_before  = errors;
+    update_hold[0] = 1'b1;
+    take_branches(0, 2);
+    update_inject.push_back('{1'b0, 5'(last), 1'b1, 1'b1, 48'h0, program_target_at(0, first_position + 1)});
+    update_inject.push_back('{1'b0, 5'(last - 1), 1'b1, 1'b0, 48'h0, program_target_at(0, first_position)});
+    start = cycle;
+    while ((update_inject.size() > 0 || model.credits_held != CREDITS || model.pending.size() > 0) &&
+           cycle - start < 300)
+      @(posedge clk);
+    if (model.dropped != dropped_before)
+      fail($sformatf("bench: the model dropped an update for entry %0d or %0d", last - 1, last));
+    if (model.credits_held != CREDITS)
+      fail($sformatf("%0d of %0d credits back after the updates for entries %0d and %0d",
+                     model.credits_held, CREDITS, last - 1, last));
+    check_register(REG_DROPPED, model.dropped, $sformatf("DROPPED after updates for entries %0d and %0d", last - 1, last));
+    check_register(REG_STATUS, 32'h0, $sformatf("STATUS after updates for entries %0d and %0d", last - 1, last));
+
+    update_hold[0] = 1'b0;
+    take_branches(0, 1);
+    if (ring_entry(model.threads[0].tail - 1) != 0)
+      fail("bench: the request after the last entry did not take entry 0 in the model");
+    if (errors == errors_before)
+      $display("note: updates for entries %0d and %0d resolved, and the next request took entry 0", last - 1, last);
+    warm_loops(4000);
+  endtask
+
+  // In a ring of CHECKPOINTS entries the wrong path would have written the
+  // histories of c+18 and c+19 into entries c-2 and c-1 by now. They must
+  // hash otherwise for c+1 and c+2, or the run could not tell such a ring.
+  task automatic check_wrong_path(bit thread, int where);
+    int        head;
+    int        epoch;
+    bit [95:0] kept;
+    bit [95:0] overwritten;
+    bit [47:0] pc;
+    head  = model.threads[thread].head;
+    epoch = model.threads[thread].epoch;
+    for (int k = 1; k <= 2; k++) begin
+      kept        = model.threads[thread].history_after(head + k - 4, epoch);
+      overwritten = model.threads[thread].history_after(head + CHECKPOINTS + k - 4, epoch);
+      pc          = program_pc_at(thread, where + k);
+      if (hash_set(pc, kept) == hash_set(pc, overwritten) && hash_tag(pc, kept) == hash_tag(pc, overwritten))
+        fail($sformatf("bench: thread %0d c+%0d hashes alike with the histories of c%0d and c+%0d",
+                       thread, k, k - 3, CHECKPOINTS + k - 3));
+    end
+  endtask
+
   task automatic ring_pass(bit active[2], int entries[2]);
-    int        refused_before[2];
+    int        head_entry[2];
     int        head_position[2];
+    int        refused_before[2];
     int        repairs_expected;
     int        start;
     bit        full;
@@ -1875,7 +1968,8 @@ module hortensia_itp_tb;
     // park each thread with a new branch and target at c
     for (int t = 0; t < 2; t++)
       if (active[t]) begin
-        park_thread(t, entries[t]);
+        head_entry[t] = entries[t] % ring_size();
+        park_thread(t, head_entry[t]);
         head_position[t]                    = position[t];
         program_pc[t][head_position[t]]     = random_pc();
         program_target[t][head_position[t]] = target_in_set(8'hC0 + 8'(t), {random32(), 8'(random32())});
@@ -1897,7 +1991,7 @@ module hortensia_itp_tb;
           full = 1'b0;
     end while (!full && cycle - start < 300);
 
-    // a 19th request stays on the port
+    // a 21st request stays on the port
     refused_before = refused;
     wait_cycles(24);
     for (int t = 0; t < 2; t++)
@@ -1909,16 +2003,19 @@ module hortensia_itp_tb;
           fail($sformatf("bench: request of thread %0d held on the port in only %0d cycles",
                          t, refused[t] - refused_before[t]));
         $display("note: thread %0d with checkpoints %0d to %0d live refused a request in %0d cycles",
-                 t, entries[t], (entries[t] + LIVE_LIMIT - 1) % CHECKPOINTS, refused[t] - refused_before[t]);
+                 t, head_entry[t], ring_entry(head_entry[t] + LIVE_LIMIT - 1), refused[t] - refused_before[t]);
+        check_wrong_path(t, head_position[t]);
       end
 
-    // mispredict at the head of each ring
+    // mispredict at the head of each ring, every response already out
     response_log.delete();
     log_responses    = 1'b1;
     repairs_expected = repairs_seen;
     for (int t = 0; t < 2; t++)
       if (active[t]) begin
-        update_inject.push_back('{t, 5'(entries[t]), 1'b1, 1'b1, 48'h0, program_target[t][head_position[t]]});
+        if (thread_in_flight(t) > 0)
+          fail($sformatf("bench: mispredict for thread %0d sent with %0d responses outstanding", t, thread_in_flight(t)));
+        update_inject.push_back('{t, 5'(head_entry[t]), 1'b1, 1'b1, 48'h0, program_target[t][head_position[t]]});
         repairs_expected++;
       end
     start = cycle;
@@ -1941,9 +2038,62 @@ module hortensia_itp_tb;
     for (int t = 0; t < 2; t++)
       if (active[t])
         for (int k = 1; k <= 3; k++)
-          check_logged(t, head_position[t] + k, $sformatf("c+%0d after the repair at checkpoint %0d", k, entries[t]));
+          check_logged(t, head_position[t] + k, $sformatf("c+%0d after the repair at checkpoint %0d", k, head_entry[t]));
     log_responses = 1'b0;
     warm_loops(4000);
+  endtask
+
+  // The rings have wrapped before rst_n, so the three entries behind entry
+  // 0 last held other histories, and they must now hold the reset history
+  // that the first three predictions of a thread hash. Each thread takes a
+  // line of branches one at a time, with targets that fold to zero so that
+  // its history stays zero. Branch 0 misses in the swept tables and
+  // repairs at checkpoint 0, branches 1 to 3 miss and train, and branches
+  // 4 to 6 visit the PCs of branches 1 to 3 again and must hit.
+  task automatic reset_entries();
+    bit [47:0] pcs[$];
+    bit [47:0] targets[$];
+    bit [31:0] upper;
+    int        found;
+
+    for (int i = 0; i < 4; i++) begin
+      upper = random32();
+      targets.push_back(target_in_set(8'h00, {upper, 8'(i)}));
+    end
+    default_knobs();
+    response_log.delete();
+    log_responses = 1'b1;
+    for (int t = 0; t < 2; t++) begin
+      pcs.delete();
+      for (int i = 0; i < 4; i++)
+        pcs.push_back(random_pc());
+      clear_program(t);
+      program_loop[t] = 1'b0;
+      for (int i = 0; i < 7; i++) begin
+        program_pc[t].push_back(pcs[(i < 4) ? i : i - 3]);
+        program_target[t].push_back(targets[(i < 4) ? i : i - 3]);
+      end
+      fetch_mode   = t ? 3 : 2;
+      fetch_gap[t] = 40;
+      fetch_on     = 1'b1;
+      for (int wait_count = 0; wait_count < 2000 && !line_finished(t); wait_count++)
+        @(posedge clk);
+      drain(1000);
+    end
+    log_responses = 1'b0;
+
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 4; i++) begin
+        found = logged_at(t, i);
+        if (found < 0)
+          fail($sformatf("thread %0d branch %0d after rst_n never responded", t, i));
+        else if (response_log[found].hit)
+          fail($sformatf("thread %0d branch %0d after rst_n hit in tables swept by rst_n", t, i));
+      end
+      for (int i = 4; i < 7; i++)
+        check_logged(t, i, $sformatf("%0d after rst_n, which revisits the PC of branch %0d", i, i - 3));
+    end
+    check_counters();
   endtask
 
   function automatic int logged_at(bit thread, int where);
@@ -2381,14 +2531,145 @@ module hortensia_itp_tb;
       window_on = 1'b0;
       if (both_low_cycles != ((expected == UPDATE_QUEUED) ? 2 : 0))
         fail($sformatf("update of thread %0d checkpoint %0d took %0d table slots, expected %0d (%s)",
-                       thread, s % CHECKPOINTS, both_low_cycles, (expected == UPDATE_QUEUED) ? 2 : 0,
+                       thread, ring_entry(s), both_low_cycles, (expected == UPDATE_QUEUED) ? 2 : 0,
                        (expected == UPDATE_QUEUED) ? "queued" : "skipped"));
       if (model.credits_held != CREDITS)
         fail($sformatf("credit of thread %0d checkpoint %0d not back 40 cycles after its update",
-                       thread, s % CHECKPOINTS));
+                       thread, ring_entry(s)));
     end
     fetch_on = 1'b0;
     drain(1000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // early_update: an update for a checkpoint not yet answered
+  // ----------------------------------------------------------------------
+
+  // A request of thread 0 is accepted in cycle A and takes checkpoint X,
+  // and an update for X is put on the port in cycle A to A+5, with and
+  // without mispredict. Up to A+3 it must be dropped like an update for a
+  // free checkpoint: DROPPED counts it, UPDATE_ERROR is set, its credit
+  // comes back, no request is killed and X waits for the branch unit's own
+  // update. From A+4 on it is taken. A mispredict, which carries X's own
+  // target, then kills the requests behind X and repairs the history from
+  // X's stored history, so fetch restarts at X+1 and the predictions after
+  // it must hit the trained loop (C4).
+  task automatic test_early_update();
+    bit [7:0] sets[$] = '{8'h35, 8'h53, 8'h6A};
+    int       seen[2][6];
+
+    reset_block();
+    default_knobs();
+    make_loop(0, 9, sets);
+    unroll_loop(0, 20000);
+    clear_program(1);
+    fetch_mode = 2;
+    warm_loops(6000);
+
+    foreach (seen[mispredict, offset])
+      seen[mispredict][offset] = 0;
+    for (int mispredict = 0; mispredict < 2; mispredict++)
+      for (int offset = 0; offset <= 5; offset++)
+        unanswered_case(mispredict, offset, seen);
+    foreach (seen[mispredict, offset])
+      if (seen[mispredict][offset] == 0)
+        fail($sformatf("bench: no update (mispredict %0d) on the port %0d cycles after its checkpoint was taken",
+                       mispredict, offset));
+    drain(2000);
+    check_counters();
+  endtask
+
+  task automatic unanswered_case(bit mispredict, int offset, ref int seen[2][6]);
+    int        x_position;
+    int        x_serial;
+    int        x_entry;
+    int        accepted;
+    int        sent;
+    int        applied_before;
+    int        dropped_before;
+    int        start;
+    bit        taken;
+    string     kind;
+    string     what;
+
+    // thread 0 parked five entries on, its updates held, no slot coming
+    park_thread(0, ring_entry(model.threads[0].tail + 5));
+    update_hold[0] = 1'b1;
+    start = cycle;
+    next_cycle();
+    while ((model.pending.size() > 0 || !fetch_req_ready[0]) && cycle - start < 300)
+      next_cycle();
+    x_position     = position[0];
+    x_serial       = model.threads[0].tail;
+    x_entry        = ring_entry(x_serial);
+    dropped_before = model.dropped;
+    applied_before = updates_applied;
+    response_log.delete();
+    log_responses = 1'b1;
+
+    // X is requested in this cycle and the update follows offset cycles later
+    fetch_stop[0] = x_position + 8;
+    for (int k = 0; k < offset; k++)
+      next_cycle();
+    update_inject.push_back('{1'b0, 5'(x_entry), 1'b0, mispredict, program_pc_at(0, x_position),
+                              program_target_at(0, x_position)});
+    start = cycle;
+    while (updates_applied == applied_before && cycle - start < 50)
+      next_cycle();
+    if (model.threads[0].tail <= x_serial) begin
+      fail($sformatf("bench: request for checkpoint %0d not accepted", x_entry));
+      return;
+    end
+    sent     = last_update_cycle;
+    accepted = accepted_at[0][x_entry];
+    taken    = last_update_kind != UPDATE_DROPPED;
+    kind     = "update";
+    if (mispredict)
+      kind = "update with mispredict";
+    what     = $sformatf("%s for checkpoint %0d on the port %0d cycles after its request was accepted",
+                         kind, x_entry, sent - accepted);
+    if (sent - accepted >= 0 && sent - accepted <= 5)
+      seen[mispredict][sent - accepted]++;
+    if (taken && sent - accepted < WRITE_LATENCY)
+      fail($sformatf("bench: the model took the %s", what));
+    if (!taken && sent - accepted >= WRITE_LATENCY)
+      fail($sformatf("bench: the model dropped the %s", what));
+    if (taken && mispredict)
+      position[0] = x_position + 1;
+    if (taken)
+      $display("note: %s taken", what);
+    else
+      $display("note: %s dropped", what);
+
+    // the error bit and counter before X's own update can be sent
+    start = cycle;
+    while ((thread_in_flight(0) > 0 || position[0] < fetch_stop[0]) && cycle - start < 300)
+      next_cycle();
+    if (model.dropped != dropped_before + (taken ? 0 : 1))
+      fail($sformatf("bench: the model counted %0d dropped updates for the %s", model.dropped - dropped_before, what));
+    check_register(REG_DROPPED, model.dropped, $sformatf("DROPPED after the %s", what));
+    check_register(REG_STATUS, taken ? 32'h0 : 32'h2, $sformatf("STATUS after the %s", what));
+    if (!taken) begin
+      apb_write(REG_STATUS, 32'h2);
+      model.update_error = 1'b0;
+    end
+
+    // X's own update follows only where this one was dropped
+    if (taken)
+      for (int i = branches.size() - 1; i >= 0; i--)
+        if (branches[i].thread == 1'b0 && branches[i].position == x_position)
+          branches.delete(i);
+    update_hold[0] = 1'b0;
+    start = cycle;
+    while ((!thread_settled(0) || model.credits_held != CREDITS || model.pending.size() > 0) &&
+           cycle - start < 500)
+      next_cycle();
+    if (model.credits_held != CREDITS)
+      fail($sformatf("%0d of %0d credits back after the %s", model.credits_held, CREDITS, what));
+    check_register(REG_STATUS, 32'h0, $sformatf("STATUS after the updates that followed the %s", what));
+    for (int i = 0; i < 8; i++)
+      check_logged(0, x_position + i, $sformatf("X+%0d after the %s", i, what));
+    log_responses = 1'b0;
   endtask
 
   // ----------------------------------------------------------------------
@@ -3221,12 +3502,43 @@ module hortensia_itp_tb;
     fetch_on          = 1'b1;
     for (int round = 0; round < 6; round++) begin
       wait_cycles(700);
-      update_inject.push_back('{random_bit(), 5'(random32()), 1'b0, random_bit(), random_pc(), random_pc()});
+      random_update();
       apb_read(REG_CONTROL, value);
     end
     drain(3000);
     check_counters();
   endtask
+
+  // A random update, sent in the cycle it is drawn, that names no checkpoint
+  // of a request still in flight, since the bench learns the record of a
+  // prediction from its response. The early_update run covers those.
+  task automatic random_update();
+    update_t   update;
+    bit [31:0] value;
+    int        start;
+
+    start = cycle;
+    next_cycle();
+    while ((model.credits_held == 0 || update_inject.size() > 0) && cycle - start < 200)
+      next_cycle();
+    update.from_branch = 1'b0;
+    update.thread      = random_bit();
+    update.mispredict  = random_bit();
+    update.pc          = random_pc();
+    update.target      = random_pc();
+    do begin
+      value             = random32();
+      update.checkpoint = value[4:0];
+    end while (checkpoint_in_flight(update.thread, update.checkpoint));
+    update_inject.push_back(update);
+  endtask
+
+  function automatic bit checkpoint_in_flight(bit thread, bit [4:0] checkpoint);
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].thread == thread && ring_entry(fetch_queue[i].serial) == checkpoint)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // ======================================================================
   // Main
@@ -3240,6 +3552,7 @@ module hortensia_itp_tb;
       "ring":        test_ring();
       "training":    test_training();
       "updates":     test_updates();
+      "early_update": test_early_update();
       "enable":      test_enable();
       "resets":      test_resets();
       "conflicts":   test_conflicts();
@@ -3270,6 +3583,20 @@ module hortensia_itp_tb;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = -1;
     model           = new();
+
+    // A bad copy of the RTL with a smaller ring is run with the ring size
+    // given, so that it fails on its histories and not on its ids.
+    begin
+      int entries;
+      if ($value$plusargs("ring_entries=%d", entries)) begin
+        if (entries < LIVE_LIMIT || entries > RING_ENTRIES)
+          fail($sformatf("ring of %0d entries outside %0d to %0d", entries, LIVE_LIMIT, RING_ENTRIES));
+        else
+          model.set_ring_entries(entries);
+        $display("note: bench follows a ring of %0d entries", entries);
+      end
+    end
+
     rst_n           = 1'b0;
     presetn         = 1'b0;
     scan_en         = 1'b0;

@@ -9,7 +9,9 @@ package itp_model_pkg;
   // ======================================================================
 
   localparam int CHECKPOINTS   = 20;
-  localparam int LIVE_LIMIT    = CHECKPOINTS - 2;
+  localparam int RING_ENTRIES  = CHECKPOINTS + 2;
+  localparam int LIVE_LIMIT    = CHECKPOINTS;
+  localparam int WRITE_LATENCY = 4;
   localparam int ITT_SETS      = 512;
   localparam int ITT_WAYS      = 4;
   localparam int STORE_SETS    = 256;
@@ -397,23 +399,28 @@ package itp_model_pkg;
   typedef enum int { UPDATE_DROPPED, UPDATE_SKIPPED, UPDATE_QUEUED } update_kind_e;
 
   // Predictions are numbered on the path from reset. A checkpoint id is
-  // the number modulo CHECKPOINTS, because the ring starts at entry 0.
+  // the number modulo the ring size, because the ring starts at entry 0.
   // A repair opens a new epoch, and a prediction reads the histories of
   // the newest epoch that is not younger than its own.
   class itp_thread;
 
+    int        ring_entries;
     int        tail;
     int        head;
     int        head_slow;
     int        epoch;
-    int        slot_serial   [CHECKPOINTS];
-    bit        slot_resolved [CHECKPOINTS];
-    bit [95:0] slot_lagged   [CHECKPOINTS];
-    bit        slot_may_skip [CHECKPOINTS];
-    bit        slot_may_queue[CHECKPOINTS];
+    int        slot_serial   [RING_ENTRIES];
+    int        slot_epoch    [RING_ENTRIES];
+    int        slot_written  [RING_ENTRIES];
+    bit        slot_answered [RING_ENTRIES];
+    bit        slot_resolved [RING_ENTRIES];
+    bit [95:0] slot_lagged   [RING_ENTRIES];
+    bit        slot_may_skip [RING_ENTRIES];
+    bit        slot_may_queue[RING_ENTRIES];
     history_t  histories     [64][$];
 
     function new();
+      ring_entries = RING_ENTRIES;
       reset();
     endfunction
 
@@ -422,8 +429,11 @@ package itp_model_pkg;
       head      = 0;
       head_slow = 0;
       epoch     = 0;
-      for (int c = 0; c < CHECKPOINTS; c++) begin
+      for (int c = 0; c < RING_ENTRIES; c++) begin
         slot_serial[c]    = -1;
+        slot_epoch[c]     = 0;
+        slot_written[c]   = 0;
+        slot_answered[c]  = 1'b0;
         slot_resolved[c]  = 1'b0;
         slot_lagged[c]    = '0;
         slot_may_skip[c]  = 1'b0;
@@ -452,10 +462,15 @@ package itp_model_pkg;
         head_slow++;
     endfunction
 
-    function int allocate();
+    // An update on the port from now + WRITE_LATENCY on finds the
+    // checkpoint written, and an earlier one is dropped.
+    function int allocate(int now);
       int slot;
-      slot                 = tail % CHECKPOINTS;
+      slot                 = tail % ring_entries;
       slot_serial[slot]    = tail;
+      slot_epoch[slot]     = epoch;
+      slot_written[slot]   = now + WRITE_LATENCY;
+      slot_answered[slot]  = 1'b0;
       slot_resolved[slot]  = 1'b0;
       slot_may_skip[slot]  = 1'b0;
       slot_may_queue[slot] = 1'b0;
@@ -508,28 +523,42 @@ package itp_model_pkg;
 
     function void record(int serial, bit [95:0] lagged_history, bit may_skip, bit may_queue);
       int slot;
-      slot = serial % CHECKPOINTS;
+      slot = serial % ring_entries;
       if (slot_serial[slot] != serial)
         return;
+      slot_answered[slot]  = 1'b1;
       slot_lagged[slot]    = lagged_history;
       slot_may_skip[slot]  = may_skip;
       slot_may_queue[slot] = may_queue;
     endfunction
 
-    // live and unresolved
-    function int find_live(bit [4:0] checkpoint);
+    // An update taken after F4 but before the response has left finds a
+    // record the bench has not seen, so it may skip the queue or enter it.
+    // The lagged history needs the responses up to prediction serial - 4.
+    function void record_unanswered(int serial);
+      int slot;
+      slot                 = serial % ring_entries;
+      slot_lagged[slot]    = lagged(serial, slot_epoch[slot]);
+      slot_may_skip[slot]  = 1'b1;
+      slot_may_queue[slot] = 1'b1;
+    endfunction
+
+    // live, written and unresolved
+    function int find_live(bit [4:0] checkpoint, int now);
       int serial;
-      if (checkpoint >= CHECKPOINTS)
+      if (checkpoint >= ring_entries)
         return -1;
       serial = slot_serial[checkpoint];
       if (serial < 0 || serial >= tail || serial < head || slot_resolved[checkpoint])
+        return -1;
+      if (now < slot_written[checkpoint])
         return -1;
       return serial;
     endfunction
 
     function void resolve(int serial);
-      slot_resolved[serial % CHECKPOINTS] = 1'b1;
-      while (head < tail && slot_resolved[head % CHECKPOINTS])
+      slot_resolved[serial % ring_entries] = 1'b1;
+      while (head < tail && slot_resolved[head % ring_entries])
         head++;
     endfunction
 
@@ -590,6 +619,12 @@ package itp_model_pkg;
       reset();
     endfunction
 
+    // a ring of another size, for runs on a copy of the RTL with one
+    function void set_ring_entries(int size);
+      threads[0].ring_entries = size;
+      threads[1].ring_entries = size;
+    endfunction
+
     // rst_n, with the sweep that follows it
     function void reset();
       threads[0].reset();
@@ -644,9 +679,9 @@ package itp_model_pkg;
     // Fetch
     // ------------------------------------------------------------------
 
-    function int accept(bit thread);
+    function int accept(bit thread, int now);
       predictions++;
-      return threads[thread].allocate();
+      return threads[thread].allocate(now);
     endfunction
 
     // outcomes allowed for a prediction; lo and hi bound the queue
@@ -688,7 +723,7 @@ package itp_model_pkg;
       entry_t entry;
 
       repaired = -1;
-      serial = threads[thread].find_live(checkpoint);
+      serial = threads[thread].find_live(checkpoint, now);
       if (serial < 0) begin
         dropped++;
         update_error = 1'b1;
@@ -696,7 +731,9 @@ package itp_model_pkg;
         return UPDATE_DROPPED;
       end
 
-      slot = serial % CHECKPOINTS;
+      slot = serial % threads[thread].ring_entries;
+      if (!threads[thread].slot_answered[slot])
+        threads[thread].record_unanswered(serial);
       threads[thread].resolve(serial);
       if (mispredict) begin
         mispredicts++;
