@@ -57,12 +57,22 @@ fourstate-case:
 # Directed bench runs on bad inputs
 # ----------------------------------------------------------------------
 
-# Each patch in tests/cases/bench/ breaks, in a copy of rtl/, the rule
-# that the bench run of the same name checks, and that run must fail.
-# The bench comes first in the file list, so the cell models' timescale
-# does not reach it.
-BENCH_CASES     := ring arbitration slots
+# Each patch in tests/cases/bench/ breaks, in a copy of rtl/, a rule that
+# one bench run checks, and that run must fail. A case is named after its
+# run, then the rule (ring-limit for test=ring). The bench comes first in
+# the file list, so the cell models' timescale does not reach it.
+BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written arbitration slots
 BENCH_CASES_DIR := build/bench-cases
+
+# The bench follows the 20-entry ring of ring-entries, which then fails
+# on the predictions after a repair and not on its checkpoint ids. The
+# copy of ring-reset keeps entries 20 and 21 out of reset, so its flops
+# start at zero to fail on their stale histories after a later rst_n and
+# not on unknowns after the first.
+BENCH_CASE_ARGS_ring-entries := +ring_entries=20
+BENCH_CASE_ARGS_ring-reset   := --x-initial 0
+
+bench_case_test = $(firstword $(subst -, ,$1))
 
 .PHONY: bench-cases $(BENCH_CASES:%=bench-case-%)
 bench-cases: $(BENCH_CASES:%=bench-case-%)
@@ -80,10 +90,10 @@ $(BENCH_CASES:%=bench-case-%): bench-case-%: tests/cases/bench/%.patch
 	     | sed 's|^rtl/|$(BENCH_CASES_DIR)/$*/rtl/|'; \
 	   echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(BENCH_CASES_DIR)/$*/files.f
 	$(SIM) sim -f $(BENCH_CASES_DIR)/$*/files.f --top hortensia_itp_tb --seed $(SIM_SEED) -nospecify \
-	  --timescale 1ns/1ps --threads 1 --build-threads 4 +test=$* +period_ns=1.176 \
-	  > $(BENCH_CASES_DIR)/$*/sim.log 2>&1 || { tail -20 $(BENCH_CASES_DIR)/$*/sim.log; exit 1; }
+	  --timescale 1ns/1ps --threads 1 --build-threads 4 +test=$(call bench_case_test,$*) +period_ns=1.176 \
+	  $(BENCH_CASE_ARGS_$*) > $(BENCH_CASES_DIR)/$*/sim.log 2>&1 || { tail -20 $(BENCH_CASES_DIR)/$*/sim.log; exit 1; }
 	@if grep -q '^BENCH PASS' $(BENCH_CASES_DIR)/$*/sim.log; then \
-	   echo "bench run test=$* passed with tests/cases/bench/$*.patch"; exit 1; \
+	   echo "bench run test=$(call bench_case_test,$*) passed with tests/cases/bench/$*.patch"; exit 1; \
 	 fi
 	@grep -q '^BENCH FAIL' $(BENCH_CASES_DIR)/$*/sim.log || { tail -20 $(BENCH_CASES_DIR)/$*/sim.log; exit 1; }
 	@grep -m 3 '^BENCH FAIL' $(BENCH_CASES_DIR)/$*/sim.log
