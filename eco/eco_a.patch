@@ -40,7 +40,7 @@ diff -ruN a/rtl/itp_history.sv b/rtl/itp_history.sv
    output logic                         u1_resolve,
    output logic                         u1_drop,
    output folds_t                       u1_folds,
-@@ -90,11 +91,11 @@
+@@ -101,11 +102,11 @@
    assign kill[0] = u1_repair & (u1_thread == 1'b0);
    assign kill[1] = u1_repair & (u1_thread == 1'b1);
  
@@ -76,7 +76,7 @@ diff -ruN a/rtl/itp_update.sv b/rtl/itp_update.sv
 diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 --- a/tb/hortensia_itp_tb.sv
 +++ b/tb/hortensia_itp_tb.sv
-@@ -344,6 +344,25 @@
+@@ -346,6 +346,25 @@
      return {high[15:0], low[31:2], 2'b00};
    endfunction
  
@@ -102,7 +102,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    function automatic bit random_bit();
      bit [31:0] value;
      value = random32();
-@@ -1400,7 +1419,7 @@
+@@ -1412,7 +1431,7 @@
    task automatic make_loop(bit thread, int count, bit [7:0] sets[$]);
      clear_program(thread);
      for (int i = 0; i < count; i++) begin
@@ -111,7 +111,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        program_target[thread].push_back(target_in_set(sets[i % sets.size()], {random32(), 8'(random32())}));
      end
    endtask
-@@ -1678,12 +1697,85 @@
+@@ -1693,12 +1712,85 @@
    // redirect: kills at every offset, and the lag independent of spacing
    // ----------------------------------------------------------------------
  
@@ -198,7 +198,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    // a path over a few branches, some of whose targets change per visit
    task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
      bit [47:0] pcs[$];
-@@ -1724,6 +1816,10 @@
+@@ -1739,6 +1831,10 @@
      bit [48:0] reference[$];
      bit [48:0] replay[$];
  
@@ -209,7 +209,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      reset_block();
      default_knobs();
  
-@@ -2330,11 +2426,12 @@
+@@ -2480,11 +2576,12 @@
      check_counters();
    endtask
  
@@ -227,7 +227,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
      bit [47:0]    pcs[$];
      bit [47:0]    pc;
-@@ -2350,6 +2447,7 @@
+@@ -2500,6 +2597,7 @@
        pc        = random_pc();
        pc[19:11] = '0;
        pc[10:2]  = first_set + 9'(i);
@@ -238,7 +238,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
 --- a/tb/itp_model_pkg.sv
 +++ b/tb/itp_model_pkg.sv
-@@ -73,6 +73,12 @@
+@@ -75,6 +75,12 @@
      return {history[91:0], 4'b0000} ^ {88'b0, fold};
    endfunction
  
@@ -251,7 +251,7 @@ diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
    function automatic bit [8:0] hash_set(bit [47:0] pc, bit [95:0] lagged);
      return pc[10:2] ^ pc[19:11] ^ fold9(lagged);
    endfunction
-@@ -533,9 +539,9 @@
+@@ -562,9 +568,9 @@
          head++;
      endfunction
  
@@ -263,7 +263,7 @@ diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
        tail = serial + 1;
        if (head > tail)
          head = tail;
-@@ -700,7 +706,7 @@
+@@ -737,7 +743,7 @@
        threads[thread].resolve(serial);
        if (mispredict) begin
          mispredicts++;

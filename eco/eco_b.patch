@@ -283,7 +283,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    itp_model      model;
    string         test_name;
    bit [63:0]     random_state;
-@@ -313,6 +326,17 @@
+@@ -315,6 +328,17 @@
    int            apb_waits;
    bit            apb_error;
    bit [31:0]     apb_data;
@@ -301,7 +301,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
  
    // ======================================================================
    // Random numbers
-@@ -471,7 +495,7 @@
+@@ -481,7 +505,7 @@
      fetch_req_valid  = drive_fetch_valid;
      fetch_req_thread = drive_fetch_valid ? drive_fetch_thread : random_bit();
      fetch_req_pc     = drive_fetch_valid ? program_pc_at(drive_fetch_thread, drive_fetch_position) : random_pc();
@@ -310,7 +310,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
  
      // update
      drive_update_valid = 1'b0;
-@@ -794,9 +818,12 @@
+@@ -805,9 +829,12 @@
      bit        matched;
      bit        may_skip;
      bit        may_queue;
@@ -323,16 +323,16 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
  
      expected_valid = fetch_queue.size() > 0 && cycle >= fetch_queue[0].accepted + FETCH_LATENCY;
      if (fetch_rsp_valid !== expected_valid) begin
-@@ -811,6 +838,8 @@
+@@ -822,6 +849,8 @@
  
      request = fetch_queue.pop_front();
-     slot    = request.serial % CHECKPOINTS;
+     slot    = ring_entry(request.serial);
 +    if (log_departures)
 +      departures.push_back('{request.accepted, request.thread, fetch_rsp_hit, $realtime + period_ns * 0.2});
  
      if (fetch_rsp_ckpt !== 5'(slot))
        fail($sformatf("thread %0d response checkpoint %0d, expected %0d", request.thread, fetch_rsp_ckpt, slot));
-@@ -822,6 +851,16 @@
+@@ -833,6 +862,16 @@
      if (!request.enable_known)
        outcomes.push_back('{default: '0});
  
@@ -349,7 +349,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      matched   = 1'b0;
      may_skip  = 1'b0;
      may_queue = 1'b0;
-@@ -885,6 +924,26 @@
+@@ -896,6 +935,26 @@
      end
    endtask
  
@@ -376,7 +376,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    // ----------------------------------------------------------------------
    // Updates
    // ----------------------------------------------------------------------
-@@ -1252,6 +1311,10 @@
+@@ -1264,6 +1323,10 @@
      apb_pstrb   = write ? strobe : 4'b0000;
      apb_pprot   = protection;
      @(posedge pclk);
@@ -387,7 +387,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      #1;
      apb_penable = 1'b1;
      apb_waits   = 0;
-@@ -1272,6 +1335,9 @@
+@@ -1284,6 +1347,9 @@
      apb_data  = apb_prdata;
      apb_error = apb_pslverr;
      @(posedge pclk);
@@ -397,7 +397,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      #1;
      apb_psel    = 1'b0;
      apb_penable = 1'b0;
-@@ -1352,6 +1418,7 @@
+@@ -1364,6 +1430,7 @@
      fetch_stop        = '{1 << 30, 1 << 30};
      fetch_insist      = 1'b0;
      rsp_ready_percent = 100;
@@ -405,7 +405,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      update_on         = 1'b1;
      update_hold       = '{1'b0, 1'b0};
      update_delay_min  = 0;
-@@ -1579,6 +1646,13 @@
+@@ -1592,6 +1659,13 @@
      apb_waits             = 0;
      apb_error             = 1'b0;
      apb_data              = '0;
@@ -417,9 +417,9 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +    rsp_ready_every       = 0;
 +    barrier_changes_met   = 0;
      for (int t = 0; t < 2; t++)
-       for (int c = 0; c < CHECKPOINTS; c++)
+       for (int c = 0; c < RING_ENTRIES; c++) begin
          fetch_order_of[t][c] = 0;
-@@ -3149,12 +3223,10 @@
+@@ -3430,12 +3504,10 @@
      model.enable_end_change(1'b1);
      check_register(REG_CONTROL, 32'h1, "CONTROL after writing 1");
  
@@ -433,7 +433,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
  
      // clk registers wait for the handshake
      expect_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001, 1'b0, 1, 20, "read STATUS");
-@@ -3235,6 +3307,457 @@
+@@ -3516,6 +3588,457 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -891,7 +891,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    // sweep: INVALIDATE with training in flight
    // ----------------------------------------------------------------------
  
-@@ -3344,6 +3867,7 @@
+@@ -3657,6 +4180,7 @@
        "arbitration": test_arbitration();
        "slots":       test_slots();
        "apb":         test_apb();
@@ -899,7 +899,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        "sweep":       test_sweep();
        "random":      test_random();
        default:       fail($sformatf("unknown test %s", name));
-@@ -3410,6 +3934,8 @@
+@@ -3737,6 +4261,8 @@
      wait_cycles(10);
      if (order_checks > 0)
        $display("note: %0d BTB reads granted while the other port waited on their bank, order checked", order_checks);
@@ -911,7 +911,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
 --- a/tb/itp_model_pkg.sv
 +++ b/tb/itp_model_pkg.sv
-@@ -21,6 +21,7 @@
+@@ -23,6 +23,7 @@
    localparam int BTB_BOUND     = 9;
    localparam int SYNC_CYCLES   = 2;
    localparam int SWEEP_CYCLES  = 256;
@@ -919,7 +919,7 @@ diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
  
    // ======================================================================
    // Register map
-@@ -402,6 +403,19 @@
+@@ -404,6 +405,19 @@
  
    typedef enum int { UPDATE_DROPPED, UPDATE_SKIPPED, UPDATE_QUEUED } update_kind_e;
  
@@ -937,9 +937,9 @@ diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
 +  } barrier_change_t;
 +
    // Predictions are numbered on the path from reset. A checkpoint id is
-   // the number modulo CHECKPOINTS, because the ring starts at entry 0.
+   // the number modulo the ring size, because the ring starts at entry 0.
    // A repair opens a new epoch, and a prediction reads the histories of
-@@ -569,6 +583,10 @@
+@@ -598,6 +612,10 @@
      bit          invalidate_seen;
      entry_t      deferred[$];
  
@@ -950,7 +950,7 @@ diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
      // counters, STATUS and whether they can still be predicted
      int unsigned predictions;
      int unsigned hits;
-@@ -592,6 +610,7 @@
+@@ -621,6 +639,7 @@
        threads[0] = new();
        threads[1] = new();
        enable     = 1'b1;
@@ -958,7 +958,7 @@ diff -ruN a/tb/itp_model_pkg.sv b/tb/itp_model_pkg.sv
        entries    = 0;
        reset();
      endfunction
-@@ -672,6 +691,59 @@
+@@ -707,6 +726,59 @@
        end
      endfunction
  
