@@ -172,12 +172,12 @@ case worked cycle by cycle.
 ===  ========  ========================================  ====================================  ======================
 ID   Severity  Failing case                              Fix                                   Covered by
 ===  ========  ========================================  ====================================  ======================
-S1   high      With all 20 checkpoints of a thread live  The tail never takes the two entries  test=redirect
-               and a mispredict at the head c, the       behind the head, so at most 18
-               wrong-path tail had already reused        checkpoints of a thread are live
-               entries c-2 and c-1. The next two         (interface specification 4.2,
-               predictions after the repair hashed       specification 4.1).
-               wrong-path histories, so one path gave
+S1   high      With all 20 checkpoints of a thread live  Each ring has 22 entries and at most  test=ring, which must
+               and a mispredict at the head c, the       20 checkpoints of a thread are live,  fail on copies with a
+               wrong-path tail had already reused        so the tail never takes the two       20-entry ring and with
+               entries c-2 and c-1. The next two         entries behind the head (interface    a limit of 18 (make
+               predictions after the repair hashed       specification 4.2, specification 4.1  bench-cases)
+               wrong-path histories, so one path gave    and 4.2).
                two sets and tags.
 
 S2   medium    Predictions on bank 3 every cycle, btb1   The port that has waited longer is    test=conflicts
@@ -195,19 +195,19 @@ A second review of the architecture, again by reading only, raised the
 three cases below. Each held for the architecture as reviewed. The first
 two had already been fixed as S1 and S2, and the third was settled in the
 specification, where the design already behaved as required. Each case
-now has a directed testbench run, and each run was seen to fail on a copy
-of the RTL with the rule removed (make bench-cases).
+now has a directed testbench run, which must fail on a copy of the RTL
+with the rule removed (make bench-cases).
 
 ===  ========  ========================================  ====================================  ======================
 ID   Severity  Failing case                              Fix                                   Covered by
 ===  ========  ========================================  ====================================  ======================
-V1   high      With 20 checkpoints live, oldest c in     As S1. At most 18 checkpoints of a    test=ring, part of
-               entry 5, wrong-path predictions c+18 and  thread are live, so the two entries   run redirect+ring
-               c+19 reused entries 3 and 4, which held   behind the head are never
-               c-2 and c-1. After a mispredict at c,     reallocated (interface
-               predictions c+1 and c+2 hashed            specification 4.2).
-               wrong-path histories and trained the
-               wrong entries.
+V1   high      With 20 checkpoints live, oldest c in     As S1. The ring has 22 entries for    test=ring, part of run
+               entry 5, wrong-path predictions c+18 and  20 live checkpoints, so the two       redirect+ring, which
+               c+19 reused entries 3 and 4, which held   entries behind the head are never     must fail on copies
+               c-2 and c-1. After a mispredict at c,     reallocated (interface specification  with a 20-entry ring
+               predictions c+1 and c+2 hashed            4.2). This replaces a first fix that  and with a limit of 18
+               wrong-path histories and trained the      cut the live limit to 18 (section     (make bench-cases)
+               wrong entries.                            6).
 
 V2   medium    Predictions on bank 3 every cycle. btb1   As S2. The port that has waited       test=arbitration,
                lost in cycles 1 and 2, btb0 was          longer goes first, and btb0 only      part of run
@@ -224,3 +224,74 @@ V3   high      A btb0 read lost bank 5 to a prediction   A slot holds all eight 
                bank 5 and drop an install or make a      cycles, is derived (specification
                read slot compare the wrong row.          2.5 and 2.6).
 ===  ========  ========================================  ====================================  ======================
+
+6. Review of the 22-entry ring
+==============================
+
+The review of the signed-off design kept V1 open. Its fix had cut the
+live limit to CHECKPOINTS minus 2, so a thread stalled fetch with two
+checkpoints free and could use at most 18 of the 20 checkpoints planned
+in specification section 12. Each ring now has CHECKPOINTS + 2 = 22
+entries with the live limit at CHECKPOINTS (specification 4.1 and 4.2).
+
+Later work that changes the architecture gets the same review as the
+architecture did. This change was reviewed by reading the RTL change and
+its plan, and the four cases below were worked through them step by
+step. Each held for the design before the change, for one way of making
+the change, or for its test.
+
+===  ========  ========================================  ====================================  ======================
+ID   Severity  Failing case                              Fix                                   Covered by
+===  ========  ========================================  ====================================  ======================
+C1   high      With CHECKPOINTS as both the live limit   A ring size of its own (22) for ids,  test=ring: updates
+               and the ring size, every ring-size use    wrap, lag, depth, status vectors,     naming ids 20 and 21
+               left at CHECKPOINTS fails. An update for  storage and reset entries, with       are resolved, and
+               id 20 is dropped as out of range and the  CHECKPOINTS as the live limit only.   rst_n after a wrap,
+               head stops for good, the lag read at      Elaboration stops if the ring does    then a repair at
+               position 0 takes entry 17 instead of 19,  not fit the id width, and an          checkpoint 0, trains
+               and rst_n after a wrap clears entries 17  assertion fires if a thread holds     as the model does. The
+               to 19, so prediction 1 hashes the old     more than CHECKPOINTS live            RTL's live-count
+               history of entry 20.                      (specification 4.2).                  assertion in bench
+                                                                                               runs
+
+C2   high      Only for separate lag storage. The ring   The 22-entry ring, which keeps c-2    test=ring, as V1
+               stays at 20 entries and per-thread        and c-1 of the last repair until c+2
+               registers copy the two entries behind     has passed F1 (specification 4.1). A
+               the head. After a repair at the head c,   separate lag store would have to
+               the head passes c in U+2 and the copy     follow that rule rather than copy
+               drops H(c-2) before c+1 reads it in F1    the entries behind the head.
+               in U+3.
+
+C3   medium    The ring run could pass the copy with a   The run puts the mispredict on the    test=ring on the bad
+               20-entry ring at 20 live. With the        port after the 20th response, on a    copies (make
+               mispredict for c on the port while the    path that hits before c, so the       bench-cases)
+               19th and 20th requests are still in F2    wrong-path histories differ. Only
+               and F3, they are killed before they       predictions c+1 and c+2 then tell
+               write c-2 and c-1, and on a path where    the copies apart.
+               every prediction misses, all histories
+               are zero.
+
+C4   low       An update for checkpoint X while its      A written bit per entry, cleared in   test=early_update,
+               request is in F0 to F4, present in the    F1 and set by the F4 write. An        with updates at A to
+               signed-off design. The resolved bit is    update for a checkpoint not yet       A+5 for a request
+               cleared in F1 and the history written in  written is dropped as for a free      accepted in A
+               F4, so an update on the port in the       one, and the interface gives the
+               cycle of X's allocation was dropped on a  outcome at each cycle (interface
+               stale resolved bit or repaired from an    specification 5.1, specification
+               unwritten entry, while the interface      4.2).
+               said that a live, unresolved checkpoint
+               is resolved.
+===  ========  ========================================  ====================================  ======================
+
+The review also found that the specification gave a 142-bit checkpoint
+with an 18-bit record, where the RTL stores 128 bits with a 5-bit record.
+The storage and size figures of specification sections 3, 11.2 and 12
+are derived again from the built widths.
+
+These cases were also worked through the change and hold: a repair at
+the head, at the tail and one ahead of the head, two repairs in a row,
+the wrap arithmetic, the lag bypass, the reset entries, ready, both
+threads at once, and rst_n reaching the checkpoint gates through their
+enables.
+The lag read and the repair select grow from 40 to 44 inputs, which adds
+no logic level. No timing figure was computed for them in the review.

@@ -17,8 +17,9 @@ slave is synchronous to ``pclk`` (100 MHz), which is asynchronous to
 A transfer takes place in the cycle in which valid and ready are both
 high at the rising edge that ends it.
 
-The parameter ``CHECKPOINTS`` is 20, so a checkpoint id is 5 bits wide
-and takes the values 0 to 19.
+The parameter ``CHECKPOINTS`` is 20. Each thread has a ring of
+``CHECKPOINTS + 2`` = 22 checkpoints, so a checkpoint id is 5 bits wide
+and takes the values 0 to 21. Ids 22 to 31 name no checkpoint.
 
 2. Ports
 ========
@@ -217,15 +218,21 @@ overflows.
 4.2 Checkpoints
 ---------------
 
-Each thread has a ring of 20 checkpoints with a head and a tail. A
-checkpoint is live from its allocation until the head passes it or a
-repair frees it. A live checkpoint is resolved by its update. The head
-advances at most one entry per cycle over resolved entries, which become
-free. At most 18 checkpoints of a thread (CHECKPOINTS minus 2) are live
-or allocated to requests in flight, and ``fetch_req_ready[t]`` is low at
-that count. The two entries behind the head are never reallocated,
-because a repair at the head needs their stored histories for the lagged
-hash of the next two predictions (section 3.2).
+Each thread has a ring of 22 checkpoints (ids 0 to 21) with a head and
+a tail. A checkpoint is live from its allocation in the acceptance cycle
+until the head passes it or a repair frees it, so the checkpoints of
+requests in flight are live. At most 20 checkpoints of a thread are
+live, and ``fetch_req_ready[t]`` is low in every cycle in which 20
+checkpoints of thread t are live. The history of a checkpoint is stored
+four cycles after acceptance, and from then on the checkpoint can be
+resolved by its update (section 5.1). The head advances at most one
+entry per cycle over resolved entries, which become free.
+
+Because the ring has two entries more than the live limit, the two
+entries behind the head are never reallocated. After a repair at the
+head c, predictions c+1 and c+2 hash the histories stored in c-2 and c-1
+(section 3.2), and those entries are reallocated only after both
+predictions have read them.
 
 4.3 Ready
 ---------
@@ -233,11 +240,10 @@ hash of the next two predictions (section 3.2).
 ``fetch_req_ready`` is low for both threads while ``rst_n`` is asserted,
 during the reset synchronizer's two cycles, during a table sweep, and for
 one cycle for each table slot or BTB bubble (section 6.3). Bit t is also
-low when 18 checkpoints of thread t are live or in flight (section 4.2),
-in the cycle after a
-mispredict of thread t on the update port, and when eight requests are
-in flight or waiting in the FIFO, so a ninth is never taken. Apart from
-these cases it is high.
+low in a cycle in which 20 checkpoints of thread t are live (section
+4.2), in the cycle after a mispredict of thread t on the update port,
+and when eight requests are in flight or waiting in the FIFO, so a ninth
+is never taken. Apart from these cases it is high.
 
 After ``rst_n`` the ring of each thread starts at entry 0, so the first
 request of a thread gets checkpoint 0.
@@ -252,12 +258,24 @@ Updates are handled one per cycle in arrival order. An update on the
 port in cycle U takes effect in cycle U+1, against the checkpoint rings
 as every earlier update left them.
 
-============================== ===============================================
-Case                           Effect
-============================== ===============================================
-checkpoint live and unresolved resolved. With upd_mispredict, also repaired
-checkpoint free or resolved    dropped, credit returned, UPDATE_ERROR set
-============================== ===============================================
+The table below gives the effect of an update on the checkpoint that
+it names.
+
+=============================== ==============================================
+Checkpoint                      Effect
+=============================== ==============================================
+live, written and unresolved    resolved. With upd_mispredict, also repaired
+free, resolved or not written   dropped, credit returned, UPDATE_ERROR set
+=============================== ==============================================
+
+A checkpoint is written when its history is stored, four cycles after
+its request was accepted. For a request of thread t accepted in cycle A
+with checkpoint X, an update of thread t naming X on the port in cycles
+A to A+3 is dropped, and one in cycle A+4 or later is handled by the
+table above. The response of that request leaves in cycle A+5 at the
+earliest (section 4.1), so an update that names an id already seen on
+``fetch_rsp_ckpt`` is never dropped as not written. The branch unit
+sends updates only for ids that it has received on ``fetch_rsp_ckpt``.
 
 A repair of checkpoint c of thread t sets t's history to
 ``insert(H(c), fold8(upd_target))`` in revision A0 and
@@ -269,7 +287,7 @@ response FIFO in cycle U+1 are killed. A killed request still responds in
 order, with ``fetch_rsp_hit`` low, and its checkpoint id is not to be
 used.
 
-A checkpoint id of 20 or more is never live, so its update is dropped.
+A checkpoint id of 22 or more is never live, so its update is dropped.
 A dropped mispredict repairs nothing and kills no request, but
 ``fetch_req_ready[t]`` is still low in cycle U+1 (section 5.2).
 
@@ -464,7 +482,7 @@ Offset Name           Domain Access Function
 0x018  MISPREDICTS    clk    RO     resolving updates with upd_mispredict
 0x01C  ALLOCATIONS    clk    RO     store entries installed by training
 0x020  ALLOC_FAILS    clk    RO     failed store allocations
-0x024  DROPPED        clk    RO     updates dropped as free or resolved
+0x024  DROPPED        clk    RO     dropped updates (section 5.1)
 ====== ============== ====== ====== =========================================
 
 ENABLE reaches ``clk`` through a two-flop synchronizer. While it reads

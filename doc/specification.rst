@@ -304,26 +304,30 @@ Structure        Implementation            Organization                     Bits
 ================ ========================= ================================ ========
 ITT              2 x fakeram_256x128       256 rows, four 32-bit entries     65,536
 target store     8 x fakeram_256x64        256 rows, one 64-bit entry       131,072
-checkpoints      flops                     20 per thread, 142 bits            5,680
-update queue     flops                     16 entries, 95 bits                1,520
+checkpoints      flops                     22 per thread, 128 bits            5,632
+ring status      flops                     2 bits per checkpoint                 88
+update queue     flops                     16 entries, 75 bits                1,200
 history          flops                     one 96-bit register per thread       192
 response FIFO    flops                     8 entries, 54 bits                   432
 ================ ========================= ================================ ========
 
-A checkpoint holds the fields below. The resolved bit is cleared when the
-entry is allocated.
+A checkpoint holds the 128 bits of data below, and its ring keeps two
+status bits beside it. Both status bits are cleared while the entry's
+request is in F1, and the written bit is set by the F4 write.
 
 ============================================================ ==========
 Field                                                        Bits
 ============================================================ ==========
 history before the prediction's insertion                    96
 folded lagged history used by the hash (set 9, tag 18)       27
-prediction record (hit, way, confidence, index, hysteresis)  18
-resolved                                                     1
+prediction record (hit, confidence 2, hysteresis 2)          5
+resolved (status)                                            1
+written (status)                                             1
 ============================================================ ==========
 
-A queue entry holds the resolved target (48 bits), the recomputed set and
-tag (27), the prediction record (18), the mispredict bit and a valid bit.
+A queue entry holds the resolved target (48 bits) and the recomputed set
+and tag (27), 75 bits in all. The queue pointers mark which entries are
+valid.
 
 Both SRAM types are single-port, with 218 ps from clock to output, 50 ps
 setup and hold, and all pins on M4 along the left edge. Read data is
@@ -349,31 +353,60 @@ stored history of checkpoint j-3, or the history register itself when
 j-3 is in F4 in the same cycle, because the register then holds the
 value that is being written into checkpoint j-3. Checkpoint j-3 cannot
 have been reallocated by then, since the ring would first have to wrap
-past j. The lag read is a 40-way select by thread and checkpoint id,
+past j. The lag read is a 44-way select by thread and ring entry,
 followed by the folds. The folded values travel with the request and are
 written into its checkpoint in F4, where training finds them.
 
-The three ring entries before the reset position hold the reset history
-after rst_n, so the first three predictions, and any repair among them,
-read it there. After a repair at checkpoint c, the lag reads of
-predictions c+1 and c+2 come from the stored histories of checkpoints
-c-2 and c-1. Those entries must still hold them when c is the head, so
-the tail never takes the two entries behind the head, and at most 18
-checkpoints of a thread (CHECKPOINTS minus 2) are live or in flight. A
-full ring of 20 would let wrong-path predictions overwrite them before
+The three ring entries before the reset position (entries 19, 20 and
+21) hold the reset history after rst_n, so the first three predictions,
+and any repair among them, read it there. After a repair at checkpoint
+c, the lag reads of predictions c+1 and c+2 come from the stored
+histories of checkpoints c-2 and c-1. When c is the head those two
+entries are free, and they must keep their histories until c+2 has
+passed F1. The ring therefore has two entries more than the live limit
+(section 4.2), and the tail never reaches the two entries behind the
+head. Once the head has passed c, entry c-2 can be taken only by the
+20th request after the repair, well after c+2 has passed F1. With no
+spare entries, wrong-path predictions could overwrite c-2 and c-1 before
 the repair.
 
 4.2 Checkpoint ring
 -------------------
 
-The checkpoints of each thread form a ring with a head, a tail and a
-resolved bit per entry. F0 allocates at the tail. An update marks its
-checkpoint resolved in U1, in any order among the live checkpoints of
-the thread, and the head advances one entry per cycle over resolved
-entries, which become free. The rules for a full ring and for updates to
-free or resolved checkpoints are given in interface specification,
-sections 4.2 and 5.1. Each checkpoint has a leaf clock gate, enabled
-by its allocation, its F4 write and its resolve.
+The checkpoints of each thread form a ring of ``RING_ENTRIES`` entries
+(ids 0 to 21) with a head, a tail, and a resolved and a written bit per
+entry. ``RING_ENTRIES`` is ``CHECKPOINTS + 2``, 22 at the planned
+setting. A checkpoint is live from its allocation until the head passes
+it or a repair frees it, and at most ``CHECKPOINTS`` (20) checkpoints of
+a thread are live. fetch_req_ready of the thread is registered from the
+count that the next cycle will hold, so a request is taken only while
+fewer than 20 are live.
+
+F0 allocates at the tail. An update marks its checkpoint resolved in U1,
+in any order among the live checkpoints of the thread, and the head
+advances one entry per cycle over resolved entries, which become free.
+The rules for a full ring and for updates to free or resolved
+checkpoints are given in interface specification, sections 4.2 and 5.1.
+
+An update is taken only for a live checkpoint whose written bit is set.
+While the entry's request is in F1, its resolved bit still belongs to
+the previous use of the entry, and its stored history is written only in
+F4. An update whose U1 falls in F1 to F4 of the checkpoint's request is
+therefore dropped, as one for a free checkpoint is, rather than
+resolving on a stale bit or repairing from the old history. The response
+leaves after F4, so an update for an id that the branch unit has
+received is never dropped for this reason.
+
+The ring size is a parameter of its own. It sets the id range check,
+the next and lag arithmetic, the last entry and depth, the resolved and
+written vectors, the storage and the reset entries. ``CHECKPOINTS`` sets
+only the live limit. Elaboration stops if the ring does not fit the
+5-bit checkpoint id, and a simulation assertion fires if a thread ever
+holds more than ``CHECKPOINTS`` live checkpoints.
+
+Each checkpoint has a leaf clock gate, opened by its F4 write and by
+reset. The status bits and the history register sit under the root gate
+of the thread's checkpoints (section 7).
 
 4.3 Repair
 ----------
@@ -381,13 +414,16 @@ by its allocation, its F4 write and its resolve.
 A mispredict for checkpoint c repairs in U1. The history becomes the
 insertion of the resolved target's fold into the stored history of c,
 and the tail moves to c+1, which frees all younger checkpoints. The
-repair path is a 40-way select, a fold of upd_target and an insert, and
+repair path is a 44-way select, a fold of upd_target and an insert, and
 it drives the history register that fans out to all checkpoints of the
 thread.
 
 In the same cycle the thread's requests in F1 to F4 are killed. They
-still respond in order with hit low, insert nothing and write no
-checkpoint. fetch_req_ready of the thread was loaded low from the port
+still respond in order with hit low and insert nothing into the history.
+Those in F1 to F3 write no checkpoint. A request in F4 in the repair
+cycle still writes its entry and sets its written bit, but the repair
+has freed that entry, and it is allocated and written again before any
+update can take it. fetch_req_ready of the thread was loaded low from the port
 in U0, so the first request after the redirect is accepted in U+2 or
 later and sees the repaired ring and history. The redirect boundary at
 the ports is given in interface specification, section 5.2.
@@ -467,7 +503,8 @@ entries wait.
 6.3 Configuration and register access
 -------------------------------------
 
-The only build parameter is ``CHECKPOINTS`` (section 12). At run time
+The only build parameter is ``CHECKPOINTS`` (section 12), and the ring
+size follows from it (section 4.2). At run time
 the block is configured through its APB registers (interface
 specification, section 8). The APB slave and CONTROL are in the pclk
 domain at the west edge. Registers in clk are reached through a
@@ -571,20 +608,28 @@ insertion, hold repair and the clock tree, so the outline is fixed at RTL
 freeze from the cell area of the first routed layout.
 
 The synthesized area came out at 4,540 um2, well under the estimate, and
-grew by 36% to 6,193 um2 in the routed layout of the frozen RTL, because
-registers are 45% of the cells and each gains a scan mux. With the
-macros that is 14,619 um2, which needs a core of 31,781 um2 at 46%, or
-218.3 x 145.6 um at 1.5:1. On the site grid (0.054 um sites, 0.27 um
-rows) the core is fixed as below.
+grew by 36% to 6,193 um2 in the routed layout of the first frozen RTL,
+because registers are 45% of the cells and each gains a scan mux. With
+the macros that is 14,619 um2, which needs a core of 31,781 um2 at 46%,
+or 218.3 x 145.6 um at 1.5:1, and the core was fixed at 217.296 x
+146.880 um.
+
+The rings of 22 entries (section 4.2) add 560 registers. Their
+synthesis gives 4,775 um2, and the first placement on the old core
+reached 45.8% before the clock tree and hold buffers. The core is
+therefore grown by 2.16 um in height, which the south band takes, and
+by 3.024 um in width. On the site grid (0.054 um sites, 0.27 um rows) the
+outline is as below.
 
 ============== ===================== ============
 Item           Size (um)             Area (um2)
 ============== ===================== ============
-core           217.296 x 146.880     31,916
-die            221.616 x 151.200     33,508
+core           220.320 x 149.040     32,836
+die            224.640 x 153.360     34,451
 ============== ===================== ============
 
-This gives 45.8% utilization at 1.48:1 on the routed layout.
+This gives 45.7% utilization at 1.48:1 on the routed layout (run 19 in
+runs/).
 
 9.2 Macro band
 --------------
@@ -595,7 +640,7 @@ inward (west column MY, east column R0). From west to east the groups
 are store group A (banks 0 to 3), the ITT pair (ITT 0 west, ITT 1 east)
 and store group B (banks 4 to 7). A store column stacks two banks, as
 tall as one ITT SRAM, so the band is 84 um high. Six columns of 16.72 um
-and three channels of 22 um take 167 um of the 217.3 um width, and the rest
+and three channels of 22 um take 167 um of the 220.3 um width, and the rest
 goes to the APB block and the gaps between groups.
 
 The channels are 20 to 24 um wide and hold the bank slices (read
@@ -681,11 +726,11 @@ estimates.
 ======= ========================================================== ==========
 Stage   Path                                                       ps
 ======= ========================================================== ==========
-F1      40-way checkpoint read, fold, hash, wire to the ITT,       450 to 550
+F1      44-way checkpoint read, fold, hash, wire to the ITT,       450 to 550
         SRAM hold buffers
 F2      SRAM access with derate (240), 18-bit compare, way select  450 to 550
 F4      bank access, gating and OR tree, fold and insert           450 to 550
-U1      40-way select, fold, insert, fan-out to the checkpoints    460
+U1      44-way select, fold, insert, fan-out to the checkpoints    460
 ======= ========================================================== ==========
 
 The SRAM hold buffers add about 100 ps to F1, F3 and the write paths.
@@ -748,15 +793,15 @@ and only the short trunk up to them and the loads of the ungated clock
 ------------
 
 Leakage at SS and 100 C per flop is given below, with its total over the
-7,824 storage flops of section 3. Since idle power is mostly leakage,
+7,544 storage flops of section 3. Since idle power is mostly leakage,
 the idle limit also bounds the Vt mix of the flops.
 
 ====== ================ ======================
 Vt     Per flop (nW)    Storage flops (uW)
 ====== ================ ======================
-RVT    1.6              12.5
-LVT    11               86
-SLVT   69               540
+RVT    1.6              12.1
+LVT    11               83
+SLVT   69               521
 ====== ================ ======================
 
 SDFH leaks about 10% more than DFFHQN. Flops stay RVT, and LVT and SLVT
@@ -777,12 +822,17 @@ to the pins adds to it (hortensia-itp integration notes, section 6).
 ========
 
 The block is planned at about 48,000 cells. The parameter
-``CHECKPOINTS``, the checkpoints per thread, moves the count most. It is
-planned at 20 and accepted from 12 to 20. A checkpoint is worth about
-270 cells and one step of the parameter adds a checkpoint to each
-thread, so the accepted range moves the count by about 4,300 cells. A
-count of the storage and logic in this specification gives 31,000 to
-40,000 cells at 20, short of 48,000 at any accepted setting.
+``CHECKPOINTS``, the live checkpoints per thread, moves the count most.
+It is planned at 20 and accepted from 12 to 20, and each ring has two
+entries more (section 4.2). A ring entry takes 130 flops (128 data bits
+and two status bits), a leaf clock gate and its share of the two selects
+that read it, 96 bits for the lag read and 128 bits for the update. The
+selects are AND-OR trees that take about half a cell per bit and entry,
+or about 110 cells, so a ring entry is worth about 240 cells. One step
+of the parameter adds an entry to each ring, so the accepted range moves
+the count by about 3,800 cells. The count of storage and logic made from
+the planned widths (142-bit checkpoints and 95-bit queue entries) gave
+31,000 to 40,000 cells at 20, short of 48,000 at any accepted setting.
 ``CHECKPOINTS`` therefore stays at 20, nothing is added to reach a size,
 and the stated size of the block is the cell count of the first
 synthesis at that setting.
