@@ -209,7 +209,27 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      reset_block();
      default_knobs();
  
-@@ -2480,11 +2576,12 @@
+@@ -2049,7 +2145,9 @@
+   // line of branches one at a time, with targets that fold to zero so that
+   // its history stays zero. Branch 0 misses in the swept tables and
+   // repairs at checkpoint 0, branches 1 to 3 miss and train, and branches
+-  // 4 to 6 visit the PCs of branches 1 to 3 again and must hit.
++  // 4 to 6 visit the PCs of branches 1 to 3 again and must hit. The PCs
++  // fold to zero, so the repair at branch 0 inserts only the target's
++  // fold, which is zero.
+   task automatic reset_entries();
+     bit [47:0] pcs[$];
+     bit [47:0] targets[$];
+@@ -2066,7 +2164,7 @@
+     for (int t = 0; t < 2; t++) begin
+       pcs.delete();
+       for (int i = 0; i < 4; i++)
+-        pcs.push_back(random_pc());
++        pcs.push_back(loop_pc());
+       clear_program(t);
+       program_loop[t] = 1'b0;
+       for (int i = 0; i < 7; i++) begin
+@@ -2480,11 +2578,12 @@
      check_counters();
    endtask
  
@@ -227,7 +247,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
      bit [47:0]    pcs[$];
      bit [47:0]    pc;
-@@ -2500,6 +2597,7 @@
+@@ -2500,6 +2599,7 @@
        pc        = random_pc();
        pc[19:11] = '0;
        pc[10:2]  = first_set + 9'(i);

@@ -419,7 +419,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      for (int t = 0; t < 2; t++)
        for (int c = 0; c < RING_ENTRIES; c++) begin
          fetch_order_of[t][c] = 0;
-@@ -3430,12 +3504,10 @@
+@@ -3432,12 +3506,10 @@
      model.enable_end_change(1'b1);
      check_register(REG_CONTROL, 32'h1, "CONTROL after writing 1");
  
@@ -433,7 +433,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
  
      // clk registers wait for the handshake
      expect_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001, 1'b0, 1, 20, "read STATUS");
-@@ -3516,6 +3588,457 @@
+@@ -3518,6 +3590,457 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -891,7 +891,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    // sweep: INVALIDATE with training in flight
    // ----------------------------------------------------------------------
  
-@@ -3657,6 +4180,7 @@
+@@ -3659,6 +4182,7 @@
        "arbitration": test_arbitration();
        "slots":       test_slots();
        "apb":         test_apb();
@@ -899,7 +899,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        "sweep":       test_sweep();
        "random":      test_random();
        default:       fail($sformatf("unknown test %s", name));
-@@ -3737,6 +4261,8 @@
+@@ -3739,6 +4263,8 @@
      wait_cycles(10);
      if (order_checks > 0)
        $display("note: %0d BTB reads granted while the other port waited on their bank, order checked", order_checks);
