@@ -174,13 +174,31 @@ foreach {port direction} $eco_ports {
 # Each group of new flops is spliced into the chain right after an
 # existing flop of its clock, and takes that flop's scan enable. No
 # group ends on a synchronizer's first stage.
+# Repair may have put buffers between a flop and the next scan input,
+# so the link is followed through them.
+proc scan_inputs {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    } elseif {$depth > 0 && [regexp {^(BUF|HB)} [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      lappend found {*}[scan_inputs [$output getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
 proc splice_chain {after names} {
   upvar flops flops
   set previous [eco_inst $after]
   set out_net  [[$previous findITerm QN] getNet]
   set enable   [[$previous findITerm SE] getNet]
-  set next_pins [lmap iterm [$out_net getITerms] \
-    {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}]
+  set next_pins [scan_inputs $out_net 4]
   if {[llength $next_pins] != 1} {
     utl::error FLW 135 "ECO B: $after does not lead a chain link"
   }
