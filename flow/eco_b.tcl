@@ -244,19 +244,21 @@ eco_legalize
 
 # One leaf of the tree cannot take a dozen more sinks within the clock
 # slew limit, so each new flop moves to the leaf of the ungated tree of
-# its clock whose sinks lie nearest, at most two new flops a leaf, and is
-# placed among those sinks, which keeps the leaf's wire short.
+# its clock whose registers lie nearest, at most two new flops a leaf, and
+# is placed among those registers, which keeps the leaf's wire short. A
+# leaf is a net of the tree that clocks registers. The small pclk tree
+# can be a single such net, which then takes all of its clock's new flops.
 proc leaf_nets {clock} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match "clknet_leaf_*_$clock" [$net getName]]} {
+    if {![string match "clknet_*_$clock" [$net getName]]} {
       continue
     }
     set x 0
     set y 0
     set sinks 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
         set box [[$iterm getInst] getBBox]
         incr x [$box xMin]
         incr y [$box yMin]
@@ -273,16 +275,29 @@ proc leaf_nets {clock} {
   return $leaves
 }
 
+proc flop_clock {flop} {
+  return [expr {[string match *pclk* [[[$flop findITerm CLK] getNet] getName]] ? "pclk" : "clk"}]
+}
+
 set leaves [dict create clk [leaf_nets clk] pclk [leaf_nets pclk]]
+set per_leaf [dict create clk 0 pclk 0]
+dict for {name flop} $flops {
+  dict incr per_leaf [flop_clock $flop]
+}
+dict for {clock count} $per_leaf {
+  set leaf_count [llength [dict get $leaves $clock]]
+  dict set per_leaf $clock [expr {max(2, ($count + $leaf_count - 1) / $leaf_count)}]
+}
+
 set leaf_use [dict create]
 dict for {name flop} $flops {
   set pin   [$flop findITerm CLK]
-  set clock [expr {[string match *pclk* [[$pin getNet] getName]] ? "pclk" : "clk"}]
+  set clock [flop_clock $flop]
   set box   [$flop getBBox]
   set best  {}
   foreach leaf [dict get $leaves $clock] {
     lassign $leaf net x y
-    if {[dict exists $leaf_use [$net getName]] && [dict get $leaf_use [$net getName]] >= 2} {
+    if {[dict exists $leaf_use [$net getName]] && [dict get $leaf_use [$net getName]] >= [dict get $per_leaf $clock]} {
       continue
     }
     set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
