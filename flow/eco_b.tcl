@@ -245,20 +245,35 @@ eco_legalize
 # One leaf of the tree cannot take a dozen more sinks within the clock
 # slew limit, so each new flop moves to the leaf of the ungated tree of
 # its clock whose registers lie nearest, at most two new flops a leaf, and
-# is placed among those registers, which keeps the leaf's wire short. A
-# leaf is a net of the tree that clocks registers. The small pclk tree
-# can be a single such net, which then takes all of its clock's new flops.
+# is placed among those registers, which keeps the leaf's wire short.
+# The small pclk tree can have no leaf level, only one net from its root
+# buffer to its registers, and that net then takes all of its clock's new
+# flops. Nets nearer the root drive clock gates, which count as
+# registers, and their arrival is far earlier than a leaf's.
 proc leaf_nets {clock} {
+  set leaves [tree_nets "clknet_leaf_*_$clock"]
+  if {[llength $leaves] == 0} {
+    set leaves [tree_nets "clknet_*_$clock"]
+  }
+  if {[llength $leaves] == 0} {
+    utl::error FLW 138 "ECO B: no leaf nets of clock $clock"
+  }
+  return $leaves
+}
+
+proc tree_nets {pattern} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match "clknet_*_$clock" [$net getName]]} {
+    if {![string match $pattern [$net getName]]} {
       continue
     }
     set x 0
     set y 0
     set sinks 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$master isSequential]
+          && ![string match ICG* [$master getName]]} {
         set box [[$iterm getInst] getBBox]
         incr x [$box xMin]
         incr y [$box yMin]
@@ -268,9 +283,6 @@ proc leaf_nets {clock} {
     if {$sinks} {
       lappend leaves [list $net [expr {$x / $sinks}] [expr {$y / $sinks}]]
     }
-  }
-  if {[llength $leaves] == 0} {
-    utl::error FLW 138 "ECO B: no leaf nets of clock $clock"
   }
   return $leaves
 }
