@@ -295,3 +295,5 @@ threads at once, and rst_n reaching the checkpoint gates through their
 enables.
 The lag read and the repair select grow from 40 to 44 inputs, which adds
 no logic level. No timing figure was computed for them in the review.
+The routed layout of the change met setup at SS with +41.8 ps (run 23
+in runs/).

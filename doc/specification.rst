@@ -628,7 +628,7 @@ core           220.320 x 149.040     32,836
 die            224.640 x 153.360     34,451
 ============== ===================== ============
 
-This gives 45.7% utilization at 1.48:1 on the routed layout (run 19 in
+This gives 45.7% utilization at 1.48:1 on the routed layout (run 23 in
 runs/).
 
 9.2 Macro band
@@ -840,8 +840,10 @@ synthesis at that setting.
 The first synthesis at 20 gave 24,321 cells (run 1 in runs/). It lies
 below the count above because a checkpoint keeps only what training reads
 (128 bits, not 142) and a queue entry 75 bits, not 95. The synthesis of
-the frozen RTL (commit 1ebd725) gives 23,893 cells, of which 10,862 are
-registers, and this is the stated size of the block.
+the RTL frozen at commit 1ebd725 gave 23,893 cells. With the rings of
+22 entries (commit 5ec6326) the synthesis gives 24,925 cells, of which
+10 are macros and 11,422 are registers (run 19), and this is the stated
+size of the block.
 
 13. Revision B0
 ===============
@@ -873,7 +875,8 @@ with the update PC register of the same bit as its second input. The
 target register keeps its other load, the U2 register of the training
 path. Where an inverter after the target register feeds both the fold
 and the U2 register, the fold's loads of that inverter get an XOR gate
-of their own, which gives 54 gates in all.
+of their own, which gives 53 gates in all on the layout of the 22-entry
+rings (run 23 in runs/).
 
 13.2 ECO B
 ----------
@@ -900,11 +903,12 @@ presetn alone clears the barrier bits, and rst_n clears the drain counts.
 The change adds 23 flops (2 barrier bits, 4 synchronizer flops each way,
 2 edge flops, 8 count flops, 2 drained flops and the registered pop),
 76 gates of the cut logic and 4 OR gates into the APB read data. The
-layout adds 55 buffers and delay cells for slew and hold on the new
-nets, 158 cells in all.
+layout adds 39 buffers and delay cells for slew and hold on the new
+nets, 142 cells in all (run 28 in runs/).
 Each new flop joins the nearest leaf of the ungated tree of its clock,
 at most two new flops a leaf, because one leaf cannot take a dozen more
-sinks within the clock slew limit. Each group joins the scan chain
+sinks within the clock slew limit. The pclk tree has no leaf level, so
+its six new flops join its one net to the registers. Each group joins the scan chain
 beside the existing flops that it reads.
 
 14. References

@@ -39,6 +39,16 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 16  whole sign-off           3c4b8c2        sign-off  +33.5 0   +16.7 0        0   6,059    A0 and ECO A pass, ECO B clock slew (2.10)
 17  ECO B, flops among sinks 2133c54        final     +38.6 0   +18.7 0        0   6,222    158 cells, clock check passes (2.10)
 18  ECO B sign-off           2133c54        sign-off  +41.0 0   +18.2 0        0   6,088    SIGNOFF PASS, 158 cells, own checks pass
+19  22-entry ring synthesis  5ec6326        synthesis +4    0   n/a   n/a      n/a 4,775    24,925 cells, 11,422 registers (2.11)
+20  22-entry ring placement  5ec6326        placement +95   0   n/a   0        n/a n/a      45.8% placed on the old core (2.11)
+21  grown outline            fa92e39        final     +39.7 0   +14.1 0        0   6,577    utilization 45.7%, rst_n unbuffered (2.11)
+22  port buffer kept         1547c6b        final     +40.8 0   +14.3 0        0   6,585    electrical and slack pass (2.11)
+23  whole sign-off           132dafa        sign-off  +41.8 0   +13.5 0        0   6,450    A0 and ECO A pass, ECO B stops (2.11)
+24  ECO B, buffered link     aa6d541        route     n/a   n/a n/a   n/a      n/a n/a      no leaf net of pclk (2.12)
+25  ECO B, pclk leaf         b0aae94        final     +15.0 0   +14.2 0        0   6,613    160 cells (2.12)
+26  ECO B sign-off           b0aae94        sign-off  +23.0 0   +13.5 0        0   6,478    port-register skew of the pop (2.12)
+27  ECO B, leaf nets first   04dbb99        final     +20.6 0   +14.3 0        0   6,612    142 cells (2.12)
+28  ECO B sign-off           04dbb99        sign-off  +22.5 0   +13.6 0        0   6,477    SIGNOFF PASS, 142 cells, own checks pass
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -361,3 +371,158 @@ equivalence jobs of both ECO revisions against their patched RTL ended
 EQUIVALENT in under a minute each. Not run: make signoff as a whole at
 commit 2133c54, since that commit changed only ECO B's layout script.
 
+
+2.11 Rings of 22 entries (runs 19 to 23)
+----------------------------------------
+
+The RTL was reopened after freeze so that each thread keeps 20 live
+checkpoints in a ring of 22 entries, where the earlier fix had allowed
+only 18 live in a ring of 20 (design review rows V1 and C1 to C4).
+Synthesis of the changed RTL (run 19) gave 24,925 cells and 11,422
+registers, 560 registers more than the frozen RTL, which is 2 x 22 x 130
+against 2 x 20 x 129 status and data bits. The estimate of the
+synthesis tool met the clock by 4 ps, with the worst path from the lag
+id register of F1 into the ITT read.
+
+Placed on the old core of 217.296 x 146.880 um (run 20), the design
+reached 45.8% before the clock tree and hold buffers, which added about
+1.5 points in run 6. The core was grown to 220.320 x 149.040 um, within
+the die area goal of 34,500 um2 (die 34,451 um2), and placement then
+reached 44.6% (specification section 9.1 and flow/config.mk).
+
+The first layout on the grown core (run 21) routed without violations,
+but a sign-off run of the layout checks failed one item.
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 348 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+Timing-driven placement had put a buffer on rst_n before buffer_ports
+ran, so buffer_ports took that port as buffered. The timing repair after
+the clock tree then removed the buffer with 558 others. flow/place.tcl
+now marks such a buffer do-not-touch (run 22), and the electrical and
+slack checks passed on that layout.
+
+Run 23 is ``make signoff SIGNOFF_FLAGS=--record`` at commit 132dafa. It
+rebuilt nothing for the base, which gave SIGNOFF PASS with 28 checks
+passed, and every own check of the base passed with its failing case.
+ECO A was rebuilt on the new database with 53 gates (one fewer than
+before, from the new netlist's sharing) and gave SIGNOFF PASS with 29
+checks, its own checks and EQUIVALENT from the equivalence job. ECO B's
+layout script stopped, which section 2.12 records.
+
+.. code-block:: text
+
+   SIGNOFF PASS hortensia_itp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS idle ratio: 12.28% of 14%
+   PASS final outline: utilization 45.72%, aspect ratio 1.478
+   SCAN SHIFT PASS: 9 chains, 2860 shift cycles at 10.0 ns
+   SIGNOFF PASS hortensia_itp-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   [ERROR FLW-0135] ECO B: u_control.u_enable_sync.stage2$_DFF_P_ does not lead a chain link
+
+The table below compares the base with run 16 and gives ECO A.
+
+==================== ============ ============ ============
+Figure               A0 (run 16)  A0 (run 23)  ECO A (23)
+==================== ============ ============ ============
+Setup WNS at SS      +33.5 ps     +41.8 ps     +41.9 ps
+Hold WNS at FF       +16.7 ps     +13.5 ps     +13.5 ps
+Shift setup at SS    +906 ps      +930 ps      +930 ps
+Port-register skew   10.9 ps      12.7 ps      12.7 ps
+Power (workload)     37.8 mW      38.5 mW      38.5 mW
+IR drop              0.60%        0.57%        0.57%
+Utilization          45.8%        45.7%        45.7%
+Die area             33,508 um2   34,451 um2   34,451 um2
+Cells changed        n/a          n/a          53
+Mutants caught       28/30, 18/20 29/30, 18/20 28/30, 18/20
+Idle ratio (own)     10.51%       12.28%       12.22%
+==================== ============ ============ ============
+
+The idle ratio rose by 1.8 points, still under the 14% limit. In run 23
+standard-cell power is 0.81 mW in the idle window and 6.63 mW at full
+load. The totals of run 16 were not kept, so the rise was not traced to
+cells. The 560 added flops and their leaf gates count in both windows.
+
+2.12 ECO B on the new database (runs 24 to 28)
+----------------------------------------------
+
+ECO B's script met two layout facts that the earlier database did not
+have. A repair buffer (rebuffer2785) sits between the ENABLE
+synchronizer's second stage and the next scan input, so the splice found
+no scan input on that flop's output and stopped (run 23). The splice now
+follows the link through buffers (commit aa6d541). The tree builder then
+left pclk as one net, clknet_0_pclk, with 49 registers and no leaf nets,
+so the leaf search stopped (run 24, FLW-0138). A leaf is now any net of
+a clock's tree that clocks registers, and a clock with fewer leaves than
+half its new flops takes more than two of them on a leaf (commit
+b0aae94). The six new pclk flops thus join clknet_0_pclk.
+
+Run 25 added 160 cells: 103 of the cut logic with the 23 flops, 42
+repair and hold cells after placement and 15 hold cells on the routed
+wires. The flow's setup slack fell from +40.8 ps to +15.0 ps. The worst
+path runs from fetch_rsp_ready through the port's buffer and the
+response FIFO's pop logic, where ECO B's drain count adds loads on a
+net of fanout 25.
+
+.. code-block:: text
+
+   1    0.71   13.62    1.53  791.72 ^ fetch_rsp_ready (in)
+   25  20.88   64.91   68.46 1156.93 v rebuffer2991/Y (BUFx4f_ASAP7_75t_R)
+                 24.56    0.03 1361.26 ^ u_fetch.u_rsp_fifo.head[19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                                 14.98   slack (MET)
+
+The sign-off of that layout (run 26) failed the port-register skew.
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 1595 s
+           fail port_skew/func/SS/clk: 0.2261 ns (at most 0.0588), u_barrier.popped$_SDFF_PP0_/CLK at 0.06943, mean 0.2955; 1 of 394 port registers over
+
+With every tree net that clocks a register taken as a leaf, the
+registered pop had joined a net near the root whose other sinks are the
+root clock gates, so it was clocked 226 ps before the mean of the port
+registers. Clock gates no longer count as registers there, leaf nets
+come first, and only a clock with no leaf net (pclk) falls back to its
+one tree net (commit 04dbb99). Run 27 then put the 17 new clk flops on
+nine leaf nets, two at most a leaf, and the six pclk flops on
+clknet_0_pclk, with 142 cells in all (103 of the cut, 35 repair and hold
+cells after placement and 4 hold cells on the routed wires), setup
++20.6 ps and hold +14.3 ps at FF from the flow's reports.
+
+Run 28 (``make signoff-eco-b checks-eco-b equiv-eco-b``, sign-off with
+--record, at commit 04dbb99) gave SIGNOFF PASS for ECO B with 29 checks
+passed. The frozen table's figures are 142 cells added and none moved,
+removed or resized, and no change to pins, pin order, outline, clock
+tree or placement. The own checks passed (four-state reset simulation,
+scan shift of the nine chains in 2,884 cycles with no mismatch, idle
+ratio 12.51%, SLVT share 0.00%, outline 45.80% at 1.478:1), and the
+equivalence job of the final netlist against the patched RTL ended
+EQUIVALENT. The verdict lines of runs 23, 26 and 28 are in
+runs/signoff-runs23-28.txt.
+
+==================== ============ ============ ============
+Figure               A0 (run 23)  ECO A (23)   ECO B (28)
+==================== ============ ============ ============
+Setup WNS at SS      +41.8 ps     +41.9 ps     +22.5 ps
+Hold WNS at SS       +46.8 ps     +46.8 ps     +46.8 ps
+Hold WNS at FF       +13.5 ps     +13.5 ps     +13.6 ps
+Shift setup at SS    +930 ps      +930 ps      +837 ps
+Port-register skew   12.7 ps      12.7 ps      12.6 ps
+Clock slew (max)     36.2 ps      36.2 ps      36.7 ps
+Power (workload)     38.5 mW      38.5 mW      38.6 mW
+IR drop              0.57%        0.57%        0.57%
+Utilization          45.7%        45.7%        45.8%
+Cells changed        n/a          53           142
+Mutants caught       29/30, 18/20 28/30, 18/20 27/30, 18/20
+Idle ratio (own)     12.28%       12.22%       12.51%
+Scan shift (own)     2,860 cycles 2,860 cycles 2,884 cycles
+==================== ============ ============ ============
+
+ECO B costs 19 ps of setup on the fetch_rsp_ready paths shown above.
+The new survivor of ECO B's draw holds bit 3 of a drain count's
+decrement at zero. A count is loaded from the number of requests
+outstanding, at most eight, and is lowered only while it is not zero, so
+the decrement is at most seven and its bit 3 is always zero. The mutant
+is equivalent, which the sign-off command did not prove. Not run: ``make signoff`` as a whole after commit
+04dbb99, which changed only ECO B's layout script after run 23.

@@ -14,7 +14,7 @@ per-thread prediction barrier in the APB register BARRIER.
 
 ![layout](doc/layout.png)
 
-The routed layout: 217.3 x 146.9 um core, store group A, the ITT pair and
+The routed layout: 220.3 x 149.0 um core, store group A, the ITT pair and
 store group B across the middle, each pair of SRAM columns facing its
 channel, with the fetch and BTB pins on the north edge, the update pins
 on the south edge and APB on the west edge. `make doc/layout.png` makes
@@ -22,39 +22,41 @@ the picture from the final layout.
 
 ## Targets and results
 
-All three revisions give SIGNOFF PASS. The base and ECO A figures come
-from run 16 of [runs/](runs/README.rst), `make signoff
-SIGNOFF_FLAGS=--record` at commit 3c4b8c2, which signed off the base,
-then ECO A, then ECO B, and ran the project's own checks for each. ECO B
-failed the clock slew check there, and after a fix in its layout script
-it was signed off with its own checks as run 18 at commit 2133c54
-(`make signoff-eco-b checks-eco-b equiv-eco-b`). The verdict lines are
-in [runs/signoff-runs16-18.txt](runs/signoff-runs16-18.txt). Timing is
+All three revisions give SIGNOFF PASS with the checkpoint rings of 22
+entries. The base and ECO A figures come from run 23 of
+[runs/](runs/README.rst), `make signoff SIGNOFF_FLAGS=--record` at
+commit 132dafa, which signed off the base and ECO A and ran the
+project's own checks for each. ECO B's layout script stopped there on
+two facts of the new layout, and after two fixes to that script it was
+signed off with its own checks as run 28 at commit 04dbb99 (`make
+signoff-eco-b checks-eco-b equiv-eco-b`). The verdict lines are in
+[runs/signoff-runs23-28.txt](runs/signoff-runs23-28.txt). Timing is
 from extracted parasitics with 5% OCV and 10% on the SRAMs, whose
 Liberty is typical only, so paths that touch the SRAMs are estimates.
 
 | Target | Limit | A0 base | B0 ECO A | B0 ECO B |
 |---|---|---|---|---|
-| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +33.5 ps | +33.9 ps | +41.0 ps |
-| Hold at SS and FF | 8 ps uncertainty | +50.1 ps SS, +16.7 ps FF | +50.1 ps SS, +18.1 ps FF | +50.1 ps SS, +18.2 ps FF |
-| Scan shift, both clocks | 10 ns | setup +906 ps | setup +906 ps | setup +883 ps |
-| Port-register skew | 5% of the period or 30 ps | 10.9 ps | 10.9 ps | 14.2 ps |
+| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +41.8 ps | +41.9 ps | +22.5 ps |
+| Hold at SS and FF | 8 ps uncertainty | +46.8 ps SS, +13.5 ps FF | +46.8 ps SS, +13.5 ps FF | +46.8 ps SS, +13.6 ps FF |
+| Scan shift, both clocks | 10 ns | setup +930 ps | setup +930 ps | setup +837 ps |
+| Port-register skew | 5% of the period or 30 ps | 12.7 ps | 12.7 ps | 12.6 ps |
 | clk to pclk crossings | bounded, synchronized | pass | pass | pass (two more) |
 | Throughput | 1 prediction and 2 BTB reads a cycle | 1.0 and 2.0 | 1.0 and 2.0 | 1.0 and 2.0 |
 | Prediction and BTB read latency | 6 and 4 cycles at most | 5 and 3 | 5 and 3 | 5 and 3 |
-| Outline | near 1.5:1 at 46% | 1.479:1 at 45.8% | 1.479:1 at 45.8% | 1.479:1 at 45.9% |
+| Outline | near 1.5:1 at 46% | 1.478:1 at 45.7% | 1.478:1 at 45.7% | 1.478:1 at 45.8% |
+| Die area | 34,500 um2 at most | 34,451 um2 | 34,451 um2 | 34,451 um2 |
 | Routing layers | M1 to M7 | no router violation | no router violation | no router violation |
-| Static IR drop | 3% per rail | 0.60% (3.8 mV) | 0.60% (3.8 mV) | 0.60% (3.8 mV) |
+| Static IR drop | 3% per rail | 0.57% (3.6 mV) | 0.57% (3.6 mV) | 0.57% (3.6 mV) |
 | SLVT share | 25% of cells at most | 0.00% | 0.00% | 0.00% |
-| Idle standard-cell power | 14% of full load at most | 10.51% | 10.46% | 10.79% |
+| Idle standard-cell power | 14% of full load at most | 12.28% | 12.22% | 12.51% |
 | Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | 9 chains, shift clean |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass |
-| ECO size | 300 cells added or moved at most | n/a | 54 cells | 158 cells |
+| ECO size | 300 cells added or moved at most | n/a | 53 cells | 142 cells |
 | Equivalence with its RTL | proved | pass | pass | pass |
-| Size (logic cells, sign-off count) | about 48,000 cells planned | 23,872 | 23,923 | 24,031 |
+| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | 25,322 |
 
-The planned size of about 48,000 cells is corrected to the 23,893 cells
-of the frozen RTL's synthesis (23,883 standard cells and 10 macros) as
+The planned size of about 48,000 cells is corrected to the 24,925 cells
+of the frozen RTL's synthesis (24,915 standard cells and 10 macros) as
 the specification allows. CHECKPOINTS is already at its largest accepted
 value and nothing is added to reach a size. Each B0 revision is proved equal to its
 patched RTL twice, by the sign-off command's equivalence and RTL checks
@@ -71,8 +73,8 @@ checks, synthesis, the layout flow through placement and scan stitching,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout and the floorplan and scan check with
 its failing cases, and the directed bench runs on RTL copies that break
-their rules (`make bench-cases`), 14 minutes on 4 threads from an empty
-build folder and an empty HOME (commit 7ccaba5).
+their rules (`make bench-cases`), 15 minutes on 4 threads from an empty
+build folder and an empty HOME (commit 132dafa).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
@@ -83,8 +85,10 @@ signs it off the same way: `make eco-a` and `make eco-b` patch a copy of
 rtl/ and tb/ with eco/eco_a.patch and eco/eco_b.patch, run
 flow/eco_a.tcl and flow/eco_b.tcl on the routed database of the
 revision before, and write their GDS and views under
-build/hortensia_itp-eco_a and build/hortensia_itp-eco_b. The whole run
-took about 90 minutes on eight threads in run 16.
+build/hortensia_itp-eco_a and build/hortensia_itp-eco_b. Run 23 took 67
+minutes on eight threads up to ECO B's layout, where it stopped, and
+ECO B's sign-off with its checks took 38 minutes in run 28. The base
+layout from synthesis to the views takes about six minutes.
 
 The project needs the installed sign-off command `signoff` (1.6d),
 OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, OpenROAD,
@@ -104,28 +108,42 @@ lists with their versions and the steps they run.
 
 ## Status
 
-The base RTL is frozen at commit 1ebd725, and the outline is derived
-from the routed cell area of that RTL. Revision B0 changes the routed
-database only through the two ECO scripts, with the pins, outline, power
-grid and clock tree of the database before it, and its new flops on
-existing clock leaves and scan chains. ECO A awaits performance-model
-approval from the core architects. signoff/pending lists no open item.
-The design is flat, so the sign-off command's timing is already flat
-timing.
+The RTL was reopened after its first freeze (commit 1ebd725) so that
+each thread keeps 20 live checkpoints in a ring of 22 entries, and is
+frozen again at commit 5ec6326. The outline is derived from the routed
+cell area of that RTL, inside the die area goal of 34,500 um2. Revision
+B0 changes the routed database only through the two ECO scripts, with
+the pins, outline, power grid and clock tree of the database before it,
+and its new flops on existing clock leaves and scan chains. ECO A awaits
+performance-model approval from the core architects. signoff/pending
+lists no open item. The design is flat, so the sign-off command's
+timing is already flat timing.
 
 The weaknesses known today are these.
 
-- Two mutants of the draw over all modules and two of the control draw
-  survive on the base, within the bars (28 of 30 and 18 of 20 caught,
-  run 16); ECO A catches the same, and ECO B 27 of 30 and 18 of 20
-  (run 18).
-  Holding an ITT SRAM's chip enable on, and taking the reset away from
-  bank 2's btb0 read owner or from the FIFO head's hit bit, change
-  nothing at the ports, since no response leaves before those registers
-  are written again. The survivor that holds the status handshake's
-  acknowledge term at 1 is not explained. The interface does not say
-  when a BTB port's ready must be high, so the testbench does not fail
-  cycles in which the port lowers it with no read waiting.
+- One mutant of the draw over all modules and two of the control draw
+  survive on the base, within the bars (29 of 30 and 18 of 20 caught,
+  run 23); ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and
+  18 of 20 (run 28). Holding an ITT SRAM's chip enable on, and taking
+  the reset away from bank 2's btb0 read owner or from the FIFO head's
+  hit bit, change nothing at the ports, since no response leaves before
+  those registers are written again. ECO B's survivor in bit 3 of a
+  drain count's decrement is equivalent, since a count never exceeds
+  eight. The survivor that holds the status handshake's acknowledge term
+  at 1 is not explained. The interface does not say when a BTB port's
+  ready must be high, so the testbench does not fail cycles in which the
+  port lowers it with no read waiting.
+- test=early_update drives thread 0 only, so the thread compare of the
+  F1 term of the early-update rule is not exercised with a request of
+  the other thread on the same id. An update taken in cycle A+4, before
+  its response leaves, is run only without response backpressure, and
+  its record is checked only as far as its credit returns.
+- The checkpoint gates open during rst_n and load the reset history into
+  every entry, so the history half of review case C1's reset case
+  cannot occur in this RTL. Its bad RTL copy (ring-reset) therefore
+  also keeps the gates closed and starts its flops at zero.
+- The idle ratio rose from 10.51% to 12.28% with the larger rings, and
+  the rise was not traced to cells (runs/ 2.11).
 - The store read-back of test=slots was not seen to fail on a bad input.
   Its bad RTL copy is caught by the per-read target check instead.
 - The ECO B bench knows the first forced request only within about nine
@@ -134,8 +152,8 @@ The weaknesses known today are these.
   each revision's patched bench, but the barrier was not run together
   with a cleared ENABLE, an INVALIDATE sweep or a write during rst_n.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
-  a boundary register. It meets its budget with margin.
+  a boundary register. Its paths are ECO B's worst, at +22.5 ps.
 - The APB slave starts an access on `apb_psel` and never reads
   `apb_penable`, which is listed as an unread input.
-- The IR drop is computed with the supplies fed over the block's ten M7
-  pin shapes, not at the chip's bumps.
+- The IR drop is computed with the supplies fed over the block's eleven
+  M7 pin shapes of each rail, not at the chip's bumps.
