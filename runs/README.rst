@@ -49,6 +49,7 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 26  ECO B sign-off           b0aae94        sign-off  +23.0 0   +13.5 0        0   6,478    port-register skew of the pop (2.12)
 27  ECO B, leaf nets first   04dbb99        final     +20.6 0   +14.3 0        0   6,612    142 cells (2.12)
 28  ECO B sign-off           04dbb99        sign-off  +22.5 0   +13.6 0        0   6,477    SIGNOFF PASS, 142 cells, own checks pass
+29  whole sign-off           d21667d        sign-off  +22.5 0   +13.5 0        0   6,477    all three pass, figures as 23 and 28 (2.12)
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -444,7 +445,7 @@ standard-cell power is 0.81 mW in the idle window and 6.63 mW at full
 load. The totals of run 16 were not kept, so the rise was not traced to
 cells. The 560 added flops and their leaf gates count in both windows.
 
-2.12 ECO B on the new database (runs 24 to 28)
+2.12 ECO B on the new database (runs 24 to 29)
 ----------------------------------------------
 
 ECO B's script met two layout facts that the earlier database did not
@@ -498,8 +499,8 @@ tree or placement. The own checks passed (four-state reset simulation,
 scan shift of the nine chains in 2,884 cycles with no mismatch, idle
 ratio 12.51%, SLVT share 0.00%, outline 45.80% at 1.478:1), and the
 equivalence job of the final netlist against the patched RTL ended
-EQUIVALENT. The verdict lines of runs 23, 26 and 28 are in
-runs/signoff-runs23-28.txt.
+EQUIVALENT. The verdict lines of runs 23, 26, 28 and 29 are in
+runs/signoff-runs23-29.txt.
 
 ==================== ============ ============ ============
 Figure               A0 (run 23)  ECO A (23)   ECO B (28)
@@ -524,5 +525,15 @@ The new survivor of ECO B's draw holds bit 3 of a drain count's
 decrement at zero. A count is loaded from the number of requests
 outstanding, at most eight, and is lowered only while it is not zero, so
 the decrement is at most seven and its bit 3 is always zero. The mutant
-is equivalent, which the sign-off command did not prove. Not run: ``make signoff`` as a whole after commit
-04dbb99, which changed only ECO B's layout script after run 23.
+is equivalent, which the sign-off command did not prove. 
+Run 29 is ``make signoff SIGNOFF_FLAGS=--record`` at commit d21667d,
+which rebuilt nothing and signed off the base, ECO A and ECO B in one
+run in 96 minutes on eight threads, with every own check and both
+equivalence jobs passing. Each figure of the table above repeats to the
+last digit.
+
+.. code-block:: text
+
+   SIGNOFF PASS hortensia_itp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hortensia_itp-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hortensia_itp-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -29,8 +29,11 @@ commit 132dafa, which signed off the base and ECO A and ran the
 project's own checks for each. ECO B's layout script stopped there on
 two facts of the new layout, and after two fixes to that script it was
 signed off with its own checks as run 28 at commit 04dbb99 (`make
-signoff-eco-b checks-eco-b equiv-eco-b`). The verdict lines are in
-[runs/signoff-runs23-28.txt](runs/signoff-runs23-28.txt). Timing is
+signoff-eco-b checks-eco-b equiv-eco-b`). Run 29, a whole `make signoff
+SIGNOFF_FLAGS=--record` at commit d21667d, then gave SIGNOFF PASS for
+all three revisions in one run, with every own check passing and every
+figure below repeated. The verdict lines are in
+[runs/signoff-runs23-29.txt](runs/signoff-runs23-29.txt). Timing is
 from extracted parasitics with 5% OCV and 10% on the SRAMs, whose
 Liberty is typical only, so paths that touch the SRAMs are estimates.
 
@@ -73,8 +76,8 @@ checks, synthesis, the layout flow through placement and scan stitching,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout and the floorplan and scan check with
 its failing cases, and the directed bench runs on RTL copies that break
-their rules (`make bench-cases`), 15 minutes on 4 threads from an empty
-build folder and an empty HOME (commit 132dafa).
+their rules (`make bench-cases`), 16 minutes on 4 threads from an empty
+build folder and an empty HOME (commit d21667d).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
@@ -85,10 +88,9 @@ signs it off the same way: `make eco-a` and `make eco-b` patch a copy of
 rtl/ and tb/ with eco/eco_a.patch and eco/eco_b.patch, run
 flow/eco_a.tcl and flow/eco_b.tcl on the routed database of the
 revision before, and write their GDS and views under
-build/hortensia_itp-eco_a and build/hortensia_itp-eco_b. Run 23 took 67
-minutes on eight threads up to ECO B's layout, where it stopped, and
-ECO B's sign-off with its checks took 38 minutes in run 28. The base
-layout from synthesis to the views takes about six minutes.
+build/hortensia_itp-eco_a and build/hortensia_itp-eco_b. The whole run
+took 96 minutes on eight threads in run 29. The base layout from
+synthesis to the views takes about six minutes of that.
 
 The project needs the installed sign-off command `signoff` (1.6d),
 OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, OpenROAD,
