@@ -114,29 +114,34 @@ $1/final/$$(DESIGN).gds: $1/final/$$(DESIGN).def scripts/gds_merge.py flow/route
 	$$(GDS_PYTHON) scripts/gds_merge.py --def $$< --tech $$(KLAYOUT_TECH) \
 	  --lef $$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEF) --gds $$(CELL_GDS) \
 	  --black-box 'fakeram_*' --out $$@ 2>&1 | tee $1/final/gds_merge.log
-
-$1/views/inputs.sha256: private FLOW_SETTINGS += $$(call settings_of,$$(VIEW_SETTINGS))
-$1/views/inputs.sha256: $1/final/$$(DESIGN).odb $$(FUNC_SDC) flow/config.mk flow/setup.tcl \
-                        flow/views.tcl FORCE
-	$$(stamp)
-
-$1/views/$$(DESIGN)_ss.lib $1/views/$$(DESIGN)_ss.spef $1/views/$$(DESIGN).lef \
-$1/views/$$(DESIGN).v $1/views/$$(DESIGN).sdc &: $1/views/inputs.sha256
-	STAGE_DIR=$1/views FINAL_DB=$1/final/$$(DESIGN).odb CORNER=ss \
-	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $1/views/views_ss.log
-
-$1/views/$$(DESIGN)_ff.lib $1/views/$$(DESIGN)_ff.spef &: $1/views/inputs.sha256
-	STAGE_DIR=$1/views FINAL_DB=$1/final/$$(DESIGN).odb CORNER=ff LIB_FILES="$$(FAST_LIB_FILES)" \
-	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $1/views/views_ff.log
 endef
 
 $(eval $(call revision_layout,$(ECO_A)))
 $(eval $(call revision_layout,$(ECO_B)))
+$(eval $(call view_rules,$(ECO_A),eco-a))
+$(eval $(call view_rules,$(ECO_B),eco-b))
 
-eco-a: synth-eco-a $(ECO_A)/final/$(DESIGN).gds $(ECO_A)/final/layout.png \
-       $(ECO_A)/views/$(DESIGN)_ss.lib $(ECO_A)/views/$(DESIGN)_ff.lib
-eco-b: synth-eco-b $(ECO_B)/final/$(DESIGN).gds $(ECO_B)/final/layout.png \
-       $(ECO_B)/views/$(DESIGN)_ss.lib $(ECO_B)/views/$(DESIGN)_ff.lib
+eco-a: synth-eco-a $(ECO_A)/final/$(DESIGN).gds $(ECO_A)/final/layout.png $(call view_files,$(ECO_A)/views)
+eco-b: synth-eco-b $(ECO_B)/final/$(DESIGN).gds $(ECO_B)/final/layout.png $(call view_files,$(ECO_B)/views)
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+# The abstract and the timing models of each revision are committed
+# under views/, and each sign-off configuration compares them with the
+# ones just built.
+.PHONY: handoff commit-views
+REVISIONS := $(DESIGN) $(DESIGN)-eco_a $(DESIGN)-eco_b
+
+handoff: views eco-a eco-b
+
+commit-views: handoff
+	for revision in $(REVISIONS); do \
+	  mkdir -p views/$$revision; \
+	  cp build/$$revision/views/$(DESIGN).lef $(foreach corner,ss tt ff,build/$$revision/views/$(DESIGN)_$(corner).lib) \
+	    views/$$revision/; \
+	done
 
 # ----------------------------------------------------------------------
 # Equivalence, checks and sign-off of each revision

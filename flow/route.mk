@@ -92,14 +92,12 @@ CTS_SETTINGS   = $(STAGE_SETTINGS) ROOT_GATES ROOT_GATE_OFFSET ROOT_GATE_CELL LE
                  CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_TARGET_SLEW CTS_MAX_SLEW
 ROUTE_SETTINGS = $(STAGE_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SEED RC_RULES
 FINAL_SETTINGS = $(STAGE_SETTINGS) FILL_CELLS RC_RULES
-VIEW_SETTINGS  = FAST_LIB_FILES FILL_CELLS RC_RULES
 
 settings_of = $(foreach name,$1,$(name)=$($(name)))
 
 $(CTS)/inputs.sha256:   private FLOW_SETTINGS += $(call settings_of,$(CTS_SETTINGS))
 $(ROUTE)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS))
 $(FINAL)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(FINAL_SETTINGS))
-$(VIEWS)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(VIEW_SETTINGS))
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -168,21 +166,57 @@ gds: $(FINAL)/$(DESIGN).gds
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# One session for each corner. The slow one also writes the abstract,
-# the netlist and the SDC.
-VIEW_INPUTS := $(FINAL)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
-               flow/views.tcl
+# Typical libraries for the TT timing model, with the same SRAM views.
+TT_LIBS = $(foreach vt,RVT LVT SLVT, \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+export TYPICAL_LIB_FILES    = $(TT_LIBS) \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SHIFT_SDC            = constraints/shift.sdc
 
-$(VIEWS)/inputs.sha256: $(VIEW_INPUTS) FORCE
-	$(stamp)
+VIEW_SETTINGS = FAST_LIB_FILES TYPICAL_LIB_FILES FILL_CELLS RC_RULES
+VIEW_INPUTS   = $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/setup.tcl flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN).lef \
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(VIEWS)/inputs.sha256
-	STAGE_DIR=$(VIEWS) FINAL_DB=$(FINAL)/$(DESIGN).odb CORNER=ss \
-	  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/views_ss.log
+# Libraries of each corner's session.
+VIEW_LIBS_ss =
+VIEW_LIBS_tt = LIB_FILES="$(TYPICAL_LIB_FILES)"
+VIEW_LIBS_ff = LIB_FILES="$(FAST_LIB_FILES)"
 
-$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEWS)/inputs.sha256
-	STAGE_DIR=$(VIEWS) FINAL_DB=$(FINAL)/$(DESIGN).odb CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" \
-	  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/views_ff.log
+# Every view file of a revision, by the session that writes it. The
+# slow session also writes the abstract and the netlist.
+view_files = $1/$(DESIGN).lef $1/$(DESIGN).v \
+             $(foreach corner,ss tt ff,$1/$(DESIGN)_$(corner).lib $1/$(DESIGN)_$(corner).spef) \
+             $(foreach mode,func shift,$1/$(DESIGN)_$(mode).sdc)
 
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(FINAL)/$(DESIGN).gds
+# $(call view_rules,REVISION,TARGET)
+# One session for each corner and for each mode's SDC.
+define view_rules
+$1/views/inputs.sha256: private FLOW_SETTINGS += $$(call settings_of,$$(VIEW_SETTINGS))
+$1/views/inputs.sha256: $1/final/$$(DESIGN).odb $$(VIEW_INPUTS) FORCE
+	$$(stamp)
+
+$1/views/$$(DESIGN)_ss.lib $1/views/$$(DESIGN)_ss.spef $1/views/$$(DESIGN).lef $1/views/$$(DESIGN).v &: \
+  $1/views/inputs.sha256
+	STAGE_DIR=$1/views FINAL_DB=$1/final/$$(DESIGN).odb VIEW=ss VIEW_TARGET=$2 \
+	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $1/views/views_ss.log
+
+$(foreach corner,tt ff,
+$1/views/$$(DESIGN)_$(corner).lib $1/views/$$(DESIGN)_$(corner).spef &: $1/views/inputs.sha256
+	STAGE_DIR=$1/views FINAL_DB=$1/final/$$(DESIGN).odb VIEW=$(corner) VIEW_TARGET=$2 $$(VIEW_LIBS_$(corner)) \
+	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $1/views/views_$(corner).log
+)
+
+$(foreach mode,func shift,
+$1/views/$$(DESIGN)_$(mode).sdc: $1/views/inputs.sha256
+	STAGE_DIR=$1/views FINAL_DB=$1/final/$$(DESIGN).odb VIEW=$(mode) VIEW_TARGET=$2 \
+	  $$(PNR) -exit flow/views.tcl 2>&1 | tee $1/views/views_$(mode).log
+)
+endef
+
+$(eval $(call view_rules,$(BUILD),views))
+
+views: $(call view_files,$(VIEWS)) $(FINAL)/$(DESIGN).gds

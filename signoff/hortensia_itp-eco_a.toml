@@ -26,3 +26,15 @@ reason = "a functional change on the routed database, after netlist freeze"
 figure = "eco_cells_changed"
 value  = "cells_added + cells_moved"
 max    = 300
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hortensia_itp-eco_a/*.lef"
+built     = "build/hortensia_itp-eco_a/views/*.lef"
+
+[[rebuilt]]
+committed = "views/hortensia_itp-eco_a/*.lib"
+built     = "build/hortensia_itp-eco_a/views/*.lib"

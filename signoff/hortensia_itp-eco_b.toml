@@ -36,3 +36,15 @@ max    = 300
 scheme = "synchroniser"
 from   = ["u_control.u_apb_slave.barrier", "u_barrier.drained"]
 reason = "barrier bits to clk and drained states back to pclk, each through a two-flop synchronizer"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hortensia_itp-eco_b/*.lef"
+built     = "build/hortensia_itp-eco_b/views/*.lef"
+
+[[rebuilt]]
+committed = "views/hortensia_itp-eco_b/*.lib"
+built     = "build/hortensia_itp-eco_b/views/*.lib"

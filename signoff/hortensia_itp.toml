@@ -10,3 +10,15 @@ patience = 3
 synth = "build/hortensia_itp/synth/hortensia_itp.v"
 def   = "build/hortensia_itp/final/hortensia_itp.def"
 gds   = "build/hortensia_itp/final/hortensia_itp.gds"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/hortensia_itp/*.lef"
+built     = "build/hortensia_itp/views/*.lef"
+
+[[rebuilt]]
+committed = "views/hortensia_itp/*.lib"
+built     = "build/hortensia_itp/views/*.lib"
