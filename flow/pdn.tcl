@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 
 # The rails follow the cells' supply pins, and the M5 and M6 straps keep
-# the kit's sizes. The M7 straps are the block's supply pins: ten pairs
+# the kit's sizes. The M7 straps are the block's supply pins: eleven pairs
 # at a 21.6 um pitch, which take about 6% of the M7 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_TOP_LAYER)
 
