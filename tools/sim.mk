@@ -98,3 +98,59 @@ $(BENCH_CASES:%=bench-case-%): bench-case-%: tests/cases/bench/%.patch
 	@grep -q '^BENCH FAIL' $(BENCH_CASES_DIR)/$*/sim.log || { tail -20 $(BENCH_CASES_DIR)/$*/sim.log; exit 1; }
 	@grep -m 3 '^BENCH FAIL' $(BENCH_CASES_DIR)/$*/sim.log
 	@echo "case $*: failed as it should"
+
+# ----------------------------------------------------------------------
+# Directed bench runs of revision B0 on bad inputs
+# ----------------------------------------------------------------------
+
+# Each patch in tests/cases/eco_a/ and tests/cases/eco_b/ breaks, in a
+# copy of that revision's patched rtl/, a rule that one run of the
+# revision's own bench checks, and that run must fail. Cases are named as
+# for bench-cases. ECO_A and ECO_B come from flow/eco.mk, which is read
+# after this file, so they appear in recipes only, and the patched
+# sources are made once, before any case copies them.
+ECO_A_CASES := redirect-plain_target
+ECO_B_CASES := barrier_window-one_flop barrier_window-three_flops barrier_window-active_one_flop \
+               barrier_window-active_three_flops barrier_window-pop_direct barrier_window-drained_flop \
+               barrier_enable-held barrier_sweep-cleared barrier_queue-dropped \
+               barrier_resets-first_write barrier_resets-pending_kept barrier_resets-rst_clears
+
+.PHONY: eco-bench-cases bench-cases-eco-a bench-cases-eco-b bench-case-sources-eco-a bench-case-sources-eco-b
+eco-bench-cases: bench-cases-eco-a bench-cases-eco-b
+bench-cases-eco-a: $(ECO_A_CASES:%=bench-case-eco-a-%)
+bench-cases-eco-b: $(ECO_B_CASES:%=bench-case-eco-b-%)
+
+bench-case-sources-eco-a:
+	$(MAKE) --no-print-directory $(ECO_A)/design.json
+
+bench-case-sources-eco-b:
+	$(MAKE) --no-print-directory $(ECO_B)/design.json
+
+# $(call eco_bench_cases,TARGET,FOLDER,REVISION)
+define eco_bench_cases
+.PHONY: $$($3_CASES:%=bench-case-$1-%)
+$$($3_CASES:%=bench-case-$1-%): bench-case-$1-%: tests/cases/$2/%.patch bench-case-sources-$1
+	@rm -rf $(BENCH_CASES_DIR)/$2/$$*
+	@mkdir -p $(BENCH_CASES_DIR)/$2/$$*
+	cp -r $$($3)/src/rtl $(BENCH_CASES_DIR)/$2/$$*/rtl
+	patch -p1 --batch --forward --silent -d $(BENCH_CASES_DIR)/$2/$$*/rtl < $$<
+	@{ echo $$($3)/src/tb/itp_model_pkg.sv; \
+	   echo $$($3)/src/tb/hortensia_itp_tb.sv; \
+	   echo $$($3)/src/tb/fakeram_256x128.sv; \
+	   echo $$($3)/src/tb/fakeram_256x64.sv; \
+	   python3 -c 'import json; print("\n".join(json.load(open("$$($3)/design.json"))["files"]))' \
+	     | sed 's|^$$($3)/src/rtl/|$(BENCH_CASES_DIR)/$2/$$*/rtl/|'; \
+	   echo $(KIT_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; } > $(BENCH_CASES_DIR)/$2/$$*/files.f
+	$(SIM) sim -f $(BENCH_CASES_DIR)/$2/$$*/files.f --top hortensia_itp_tb --seed $(SIM_SEED) -nospecify \
+	  --timescale 1ns/1ps --threads 1 --build-threads 4 +test=$$(call bench_case_test,$$*) +period_ns=1.176 \
+	  > $(BENCH_CASES_DIR)/$2/$$*/sim.log 2>&1 || { tail -20 $(BENCH_CASES_DIR)/$2/$$*/sim.log; exit 1; }
+	@if grep -q '^BENCH PASS' $(BENCH_CASES_DIR)/$2/$$*/sim.log; then \
+	   echo "$1 bench run test=$$(call bench_case_test,$$*) passed with tests/cases/$2/$$*.patch"; exit 1; \
+	 fi
+	@grep -q '^BENCH FAIL' $(BENCH_CASES_DIR)/$2/$$*/sim.log || { tail -20 $(BENCH_CASES_DIR)/$2/$$*/sim.log; exit 1; }
+	@grep -m 3 '^BENCH FAIL' $(BENCH_CASES_DIR)/$2/$$*/sim.log
+	@echo "case $1 $$*: failed as it should"
+endef
+
+$(eval $(call eco_bench_cases,eco-a,eco_a,ECO_A))
+$(eval $(call eco_bench_cases,eco-b,eco_b,ECO_B))
