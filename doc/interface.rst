@@ -506,22 +506,54 @@ Bits   Name       Access Function
 ====== ========== ====== ==============================================
 
 A write changes the bits at the ``pclk`` edge that ends its setup
-phase, one cycle before ``apb_pready``. BARRIERt then reaches ``clk``
-through a two-flop synchronizer. Let B be the ``clk`` cycle in which the
-synchronized bit rises. Every request of thread t that is in F2 in cycle
-B or later responds with ``fetch_rsp_hit`` low and a zero target, as for
-a table miss, and inserts zero bits into the history. Requests already
-past F2 keep their prediction. Updates still resolve, repair and train.
+phase, which is also the edge that raises ``apb_pready``. A write set up
+in the first ``pclk`` cycle after ``presetn`` waits two cycles for the
+reset synchronizer and then takes effect in the same way. BARRIERt
+reaches ``clk`` through a two-flop synchronizer. Let W be the ``clk``
+cycle in which the writing edge falls, and B the ``clk`` cycle in which
+the synchronized bit changes, which is W+2. After a set, every request
+of thread t accepted in cycle W or later, which is in F2 in cycle B or
+later, responds with ``fetch_rsp_hit`` low and a zero target, as for a
+table miss, and inserts zero bits into the history. Requests accepted
+before W keep their prediction, and after a clear the requests accepted
+in W or later predict again. Updates still resolve, repair and train.
 
-ACTIVEt reads 1 once every request accepted before B has left the
-response FIFO, within 2 ``clk`` and 3 ``pclk`` cycles after the last of
-them leaves (a registered pop, the drained register and the two-flop
-synchronizer to ``pclk``). When BARRIERt is cleared, ACTIVEt falls once
-the cleared bit has reached ``clk`` and come back. BARRIERt must be set
-only while ACTIVEt reads 0, because until then ACTIVEt can still show
-the barrier before. ``rst_n`` alone keeps BARRIER and clears ACTIVE,
-which rises again within 8 ``pclk`` cycles after the ``clk`` side has
-left reset. The prediction that a BTB port's ready foresees in F3
-(section 6.2) is the unforced compare, so a forced miss can still lower
-a BTB ready.
+The drained state of thread t is registered in ``clk``. After a set it
+rises at the end of cycle B+1, or at the end of cycle P+2 if that is
+later, where P is the cycle in which the last request accepted before B
+leaves the response FIFO. The count of those requests covers both
+threads and follows a registered pop. After a clear the drained state
+falls at the end of cycle B+1. ACTIVEt reaches ``pclk`` through a
+two-flop synchronizer, so a read whose setup phase ends at the third
+``pclk`` edge after the drained state changes returns the new value, and
+a read whose setup phase ends at the second or earlier returns the old
+one.
+
+The table below gives these windows for synchronizers of n flops into
+``clk`` and m flops back into ``pclk``, and their values for the two-flop
+synchronizers at 850 and 100 MHz, where they depend on the phase of the
+two clocks. E is the ``pclk`` edge that writes BARRIER.
+
+================ ========================== ==================================
+Event            n and m flops              At 850 and 100 MHz, n = m = 2
+================ ========================== ==================================
+First forced     request accepted in W+n-2  request accepted in the ``clk``
+                                            cycle of E
+B begins         cycle W+n                  1 to 2 ``clk`` cycles after E
+Drained rises    end of cycle B+1, or of    3 to 4 ``clk`` cycles after E, or
+                 cycle P+2 if later         2 after the end of cycle P
+ACTIVEt changes  read set up at the         25.5 ``clk`` cycles (3 ``pclk``)
+                 (m+1)th ``pclk`` edge      after E with no request to wait
+                 after drained changes      for, else 19 to 27.5 ``clk``
+                                            cycles after the end of cycle P
+================ ========================== ==================================
+
+In silicon a synchronizer flop that samples its input as it changes can
+resolve either way, which can delay B by one ``clk`` cycle and ACTIVEt by
+one ``pclk`` cycle. BARRIERt must be set only while ACTIVEt reads 0,
+because until then ACTIVEt can still show the barrier before. ``rst_n``
+alone keeps BARRIER and clears ACTIVE, which rises again within 8
+``pclk`` cycles after the ``clk`` side has left reset. The prediction that
+a BTB port's ready foresees in F3 (section 6.2) is the unforced compare,
+so a forced miss can still lower a BTB ready.
 

@@ -111,7 +111,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        program_target[thread].push_back(target_in_set(sets[i % sets.size()], {random32(), 8'(random32())}));
      end
    endtask
-@@ -1693,12 +1712,85 @@
+@@ -1693,12 +1712,154 @@
    // redirect: kills at every offset, and the lag independent of spacing
    // ----------------------------------------------------------------------
  
@@ -195,21 +195,91 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +    check_counters();
 +  endtask
 +
++  // Thread 0 trains four branches from reset, all at history zero. Thread
++  // 1 then mispredicts a new branch in front of the same four, with a PC
++  // that folds to FF and a target that folds to 00, so that its repair
++  // inserts FF where the target alone would insert 00. Branch 4 hashes the
++  // repaired history, and the model expects it to miss there. With the
++  // target alone inserted it would hash history zero and hit.
++  task automatic repair_every_bit();
++    bit [47:0] first_pc;
++    bit [47:0] first_target;
++    bit [47:0] pcs[$];
++    bit [47:0] targets[$];
++    bit [7:0]  set;
++    outcome_t  outcomes[$];
++    bit        unknown;
++    int        found;
++
++    reset_block();
++    default_knobs();
++    for (int i = 0; i < 4; i++) begin
++      pcs.push_back(loop_pc());
++      set = 8'(random32());
++      targets.push_back(random_target(set));
++    end
++    first_pc        = random_pc();
++    first_pc[47:40] = first_pc[47:40] ^ fold8(first_pc) ^ 8'hFF;
++    first_target    = random_target(8'h00);
++
++    // thread 0 trains the four
++    clear_program(0);
++    program_loop[0]   = 1'b0;
++    program_pc[0]     = pcs;
++    program_target[0] = targets;
++    fetch_mode = 2;
++    fetch_on   = 1'b1;
++    for (int wait_count = 0; wait_count < 2000 && !line_finished(0); wait_count++)
++      @(posedge clk);
++    drain(1000);
++    model.tables.predict(hash_set(pcs[3], '0), hash_tag(pcs[3], '0), model.entries - 1, model.entries - 1,
++                         outcomes, unknown);
++    if (unknown || outcomes.size() != 1 || !outcomes[0].hit)
++      fail("bench: no entry for branch 4 at history zero after thread 0");
++
++    // thread 1 repairs in front of them
++    clear_program(1);
++    program_loop[1] = 1'b0;
++    program_pc[1].push_back(first_pc);
++    program_target[1].push_back(first_target);
++    foreach (pcs[i]) begin
++      program_pc[1].push_back(pcs[i]);
++      program_target[1].push_back(targets[i]);
++    end
++    response_log.delete();
++    log_responses = 1'b1;
++    fetch_mode    = 3;
++    fetch_on      = 1'b1;
++    for (int wait_count = 0; wait_count < 2000 && !line_finished(1); wait_count++)
++      @(posedge clk);
++    drain(1000);
++    log_responses = 1'b0;
++
++    found = logged_at(1, 4);
++    if (found < 0)
++      fail("thread 1 branch 4 after the repair of a PC folding to FF never responded");
++    else if (response_log[found].hit)
++      fail($sformatf("thread 1 branch 4 after a repair of target fold 00 and PC fold FF hit on %h, the entry of history zero",
++                     response_log[found].target));
++    check_counters();
++  endtask
++
    // a path over a few branches, some of whose targets change per visit
    task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
      bit [47:0] pcs[$];
-@@ -1739,6 +1831,10 @@
+@@ -1739,6 +1900,11 @@
      bit [48:0] reference[$];
      bit [48:0] replay[$];
  
 +    // repair insertion at the ports
 +    repair_insertion(1'b1);
 +    repair_insertion(1'b0);
++    repair_every_bit();
 +
      reset_block();
      default_knobs();
  
-@@ -2049,7 +2145,9 @@
+@@ -2049,7 +2215,9 @@
    // line of branches one at a time, with targets that fold to zero so that
    // its history stays zero. Branch 0 misses in the swept tables and
    // repairs at checkpoint 0, branches 1 to 3 miss and train, and branches
@@ -220,7 +290,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic reset_entries();
      bit [47:0] pcs[$];
      bit [47:0] targets[$];
-@@ -2066,7 +2164,7 @@
+@@ -2066,7 +2234,7 @@
      for (int t = 0; t < 2; t++) begin
        pcs.delete();
        for (int i = 0; i < 4; i++)
@@ -229,7 +299,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        clear_program(t);
        program_loop[t] = 1'b0;
        for (int i = 0; i < 7; i++) begin
-@@ -2480,11 +2578,12 @@
+@@ -2480,11 +2648,12 @@
      check_counters();
    endtask
  
@@ -247,7 +317,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
      bit [47:0]    pcs[$];
      bit [47:0]    pc;
-@@ -2500,6 +2599,7 @@
+@@ -2500,6 +2669,7 @@
        pc        = random_pc();
        pc[19:11] = '0;
        pc[10:2]  = first_set + 9'(i);
