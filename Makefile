@@ -136,6 +136,7 @@ test:
 	$(MAKE) check
 	$(MAKE) check-cases
 	$(MAKE) bench-cases
+	$(MAKE) eco-bench-cases
 
 ci:
 	.ci/run
@@ -151,9 +152,9 @@ signoff:
 	signoff run $(SIGNOFF) -j $(NUM_CORES) $(SIGNOFF_FLAGS) | tee build/signoff/$(DESIGN).txt || status=1; \
 	$(MAKE) -k fourstate fourstate-case bench-cases check check-cases final-checks final-check-cases || status=1; \
 	$(MAKE) signoff-eco-a || status=1; \
-	$(MAKE) checks-eco-a equiv-eco-a || status=1; \
+	$(MAKE) -k checks-eco-a equiv-eco-a bench-cases-eco-a || status=1; \
 	$(MAKE) signoff-eco-b || status=1; \
-	$(MAKE) checks-eco-b equiv-eco-b || status=1; \
+	$(MAKE) -k checks-eco-b equiv-eco-b bench-cases-eco-b || status=1; \
 	exit $$status
 
 clean-layout:
