@@ -137,13 +137,14 @@ A stale APB acknowledge after presetn     The APB side starts no request until t
 could be taken for a new one.             synchronized acknowledge reads low
                                           (interface specification 7.2).
 
-Reset of the ECO B barrier bits.          presetn alone clears them (specification      test=barrier of the
-                                          13.2).                                        ECO B revision, run
-                                                                                        apb+barrier
+Reset of the ECO B barrier bits.          presetn alone clears them, and rst_n alone    test=barrier and
+                                          keeps them and clears ACTIVE (specification   test=barrier_resets
+                                          13.2, interface specification 8.3).           of the ECO B revision
 
-The ECO B status flag and older           The flag is set only after older responses    test=barrier of the
-responses.                                have left the FIFO (specification 13.2).      ECO B revision, run
-                                                                                        apb+barrier
+The ECO B status flag and older           The flag is set only after older responses    test=barrier and
+responses.                                have left the FIFO, in the window that        test=barrier_window
+                                          interface specification 8.3 derives from the  of the ECO B revision
+                                          synchronizer stages.
 
 An APB read of a clk register while clk   Not guarded in the block. The integration     none, an integration
 is stopped and not in reset waits for     notes require clk to run whenever APB is      rule

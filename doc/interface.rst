@@ -443,7 +443,9 @@ Registers are 32 bits wide and word aligned. Writes need
 ``apb_pprot[0]``; a write without it ends with ``apb_pslverr`` and
 changes nothing. Bytes with ``apb_pstrb`` low are not written. An access
 to an address outside the map ends with ``apb_pslverr`` and reads zero.
-Registers in ``pclk`` complete with no wait state. Registers in ``clk``
+Registers in ``pclk`` complete with no wait state, except that an access
+set up in the first ``pclk`` cycle after ``presetn`` rises waits two
+cycles for the reset synchronizer of the APB slave. Registers in ``clk``
 are reached through a four-phase request and acknowledge handshake, and
 the access waits with ``apb_pready`` low until the acknowledge arrives.
 While the ``clk`` domain is in reset, an access to a ``clk`` register

@@ -897,7 +897,8 @@ because the pop is registered to keep the late fetch_rsp_ready out of
 the count's path. Responses leave in order, so a count of zero means
 that every request accepted before the barrier reached clk has left. The drained state is registered in
 clk and crosses back to pclk through a two-flop synchronizer, where it
-is read as ACTIVE.
+is read as ACTIVE. The interface specification, section 8.3, gives the
+exact windows of the forced misses, the drained state and ACTIVE.
 
 presetn alone clears the barrier bits, and rst_n clears the drain counts.
 The change adds 23 flops (2 barrier bits, 4 synchronizer flops each way,
