@@ -309,7 +309,7 @@ static IR drop limit           3% per rail (18.9 mV), measured from the M7 pins
 measured static IR drop        0.57% (3.6 mV) on the worse rail, every revision
 ============================== ================================================
 
-The measured drop is that of runs 23 and 28 in runs/, with ideal
+The measured drop is that of the release run (run 32 in runs/), with ideal
 supplies at the eleven M7 shapes of each rail. The block takes the whole
 3% per rail as its own limit (hortensia-itp specification, section
 11.3), and none of it is set aside for the chip grid. The drop of the
@@ -343,7 +343,7 @@ since ECO B adds flops to existing chains.
 
 Revision B0 differs from A0 in two functions and in nothing that the
 chip floorplan or power grid sees. The differences are listed below,
-with figures from runs 23 and 28 in runs/.
+with figures from the release run (run 32 in runs/).
 
 ===================== ============================= ==============================
 Item                  A0                            B0
@@ -373,5 +373,5 @@ The sign-off configuration of each ECO holds pins, pin order, outline,
 clock tree and placement to those of the database it starts from. The
 timing models differ slightly between the revisions, mostly at the
 inputs whose nets the changes load (upd_target in ECO A, and several APB
-inputs and fetch_rsp_ready in ECO B). The fetch_rsp_ready paths lose
-19 ps of setup slack to ECO B in run 28.
+inputs and fetch_rsp_ready in ECO B). ECO B's worst setup paths start at
+fetch_rsp_ready, at +22.5 ps in run 32 against +41.9 ps for ECO A.

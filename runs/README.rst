@@ -50,6 +50,9 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 27  ECO B, leaf nets first   04dbb99        final     +20.6 0   +14.3 0        0   6,612    142 cells (2.12)
 28  ECO B sign-off           04dbb99        sign-off  +22.5 0   +13.6 0        0   6,477    SIGNOFF PASS, 142 cells, own checks pass
 29  whole sign-off           d21667d        sign-off  +22.5 0   +13.5 0        0   6,477    all three pass, figures as 23 and 28 (2.12)
+30  A0 release preview       3604621        sign-off  +41.8 0   +13.5 0        0   6,450    --release passes, views rebuilt (2.13)
+31  20-entry idle ratio      3c4b8c2        power     n/a   n/a n/a   n/a      n/a n/a      10.51% again, clk trunk traced (2.14)
+32  release 1.0            f62e483        sign-off  +22.5 0   +13.5 0        0   6,477    all three pass with --release (2.15)
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -537,3 +540,110 @@ last digit.
    SIGNOFF PASS hortensia_itp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hortensia_itp-eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS hortensia_itp-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+2.13 Hand-off views and a release preview (run 30)
+--------------------------------------------------
+
+Each revision now gets its abstract, its netlist, timing models and
+SPEF at SS, TT and FF, and the SDC of the func and shift modes, one
+corner or mode to a session (commit 3604621). The abstract and the three
+timing models of each revision are committed under views/, and each
+sign-off configuration compares them with the views just built. The
+base layout and its views were built once with four threads and again
+with eight, and the netlist and slow-corner timing report were equal.
+
+Run 30 was ``signoff run signoff/hortensia_itp.toml --release`` on that
+base layout, to see the release bars before the release itself. It
+passed 30 checks, rebuilt among them, with frozen, antenna, levels and
+faults not applicable. A first release run with both --release and
+--record stopped at once, since the sign-off command takes no record in
+a release:
+
+.. code-block:: text
+
+   SIGNOFF PASS hortensia_itp: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+2.14 Idle ratio of the 22-entry rings (run 31)
+----------------------------------------------
+
+Run 31 rebuilt commit 3c4b8c2, the last layout with 20-entry rings, in a
+separate clone and repeated its idle ratio of 10.51% (0.601 mW idle,
+5.721 mW at full load), against 12.28% (0.814 and 6.632 mW) for the
+22-entry layout. The power of each clock cell was then reported by
+instance from the same activity in both layouts. The rise lies in the
+ungated trunk of clk, between the clock port and the root clock gates
+and leaf buffers, which toggles in every cycle whatever the traffic.
+
+=========================== ============== ==============
+Idle window                 20 entries     22 entries
+=========================== ============== ==============
+Sequential                  0.174 mW       0.176 mW
+Combinational               0.090 mW       0.104 mW
+Clock network               0.336 mW       0.534 mW
+clk trunk buffers           14, 4 levels   43, 12 levels
+clk trunk power             0.096 mW       0.279 mW
+=========================== ============== ==============
+
+The tree builder now puts 43 buffers in twelve levels on the clk trunk,
+against 14 in four levels before, and these add 0.18 mW of the 0.21 mW
+rise in the idle window. The same 0.18 mW adds to the full load, so the
+ratio rises by 1.8 points. Why the tree builder made the trunk deeper
+was not analysed, and a shallower trunk was not tried, because the
+signed-off layout was kept for the release.
+
+2.15 Release 1.0 (run 32)
+-------------------------
+
+Run 32 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` at
+commit f62e483, in a fresh clone with an empty build folder and an empty
+HOME, beside the locked limits. It rebuilt synthesis, the three layouts,
+the GDS and every view from the committed files, and took 118 minutes on
+eight threads. Each level gave SIGNOFF PASS under the release bars with
+nothing pending, and the committed abstract and timing models of each
+revision equalled the rebuilt ones (rebuilt check). The sign-off command
+takes no --record in a release, so the record check compared the
+figures with runs/signoff.csv as written by run 29, and they agreed
+within its 2%. Every own check passed and each of its 34 bad inputs
+failed as it should: the four-state run, the floorplan and scan check,
+the scan shift, idle ratio, SLVT share and outline checks, and the bad
+RTL copies of the base bench (7), of ECO A (1) and of ECO B (12). Both
+equivalence jobs of the B0 revisions ended EQUIVALENT. The selected log
+lines are in runs/signoff-release-1.0.txt.
+
+.. code-block:: text
+
+   SIGNOFF PASS hortensia_itp: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS hortensia_itp-eco_a: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS hortensia_itp-eco_b: 31 passed; not applicable: antenna, levels, faults
+
+================== ============ ============ ============
+Figure             A0           ECO A        ECO B
+================== ============ ============ ============
+Setup WNS at SS    +41.8 ps     +41.9 ps     +22.5 ps
+Hold WNS at SS     +46.8 ps     +46.8 ps     +46.8 ps
+Hold WNS at FF     +13.5 ps     +13.5 ps     +13.6 ps
+Shift setup at SS  +930 ps      +930 ps      +837 ps
+Port-register skew 12.7 ps      12.7 ps      12.6 ps
+Power (workload)   38.5 mW      38.5 mW      38.6 mW
+IR drop            0.57%        0.57%        0.57%
+Utilization        45.7%        45.7%        45.8%
+Cells changed      n/a          53           142
+Mutants caught     29/30, 18/20 28/30, 18/20 27/30, 18/20
+Idle ratio (own)   12.28%       12.22%       12.51%
+Scan shift (own)   2,860 cycles 2,860 cycles 2,884 cycles
+================== ============ ============ ============
+
+Every figure equals run 29's, so the new views, the B0 bench and the
+documents changed no result. Not checked, as the notes of the sign-off
+command state or as its N/A lines give: antenna rules, which the kit
+lacks; levels and faults, since the block is flat and lists no fault of
+its own; frozen on A0, which freezes nothing. DRC ran on 74 of the
+die's 368 windows of 10 um. LVS traced metal and vias to the cell pins
+and extracted no device, and the SRAMs are black boxes taken as their
+LEF pins. Paths that touch the SRAMs rest on typical-only views, and
+the SRAMs' power and so the IR drop are estimates. The IR drop is fed
+at the block's M7 pins, not the chip's bumps. Activity comes from a run
+without cell delays, so glitch power is left out. One set of RC rules
+serves every corner. The shift mode's crossings were not searched, and
+the equivalence of the B0 revisions was proved with scan_en held at 0.

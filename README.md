@@ -20,22 +20,46 @@ channel, with the fetch and BTB pins on the north edge, the update pins
 on the south edge and APB on the west edge. `make doc/layout.png` makes
 the picture from the final layout.
 
+## Release 1.0
+
+Release 1.0 is commit f62e483, tagged `v1.0`. Its release run, run 32
+of [runs/](runs/README.rst), was `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone with an empty build folder and an empty HOME. It
+rebuilt every revision from the committed files and gave SIGNOFF PASS
+at all three levels (hortensia_itp, hortensia_itp-eco_a and
+hortensia_itp-eco_b) with nothing pending, and every own check passed
+with each of its bad inputs failing. The verdict lines are in
+[runs/signoff-release-1.0.txt](runs/signoff-release-1.0.txt). The
+sign-off command refuses --record in a release, so the run compared its
+figures with runs/signoff.csv as recorded by run 29, within the 2%
+that the record check allows. What the run did not check is listed in
+section 2.15 of runs/.
+
+Closed in this release:
+
+- Function, throughput and latency to the specification, with the
+  checkpoint rings of 22 entries and 20 live checkpoints per thread.
+- Every target of the requirements at all three levels (table below).
+- Revision B0: ECO A and ECO B as scripts on the routed database, each
+  within 300 changed cells and proved equal to its patched RTL.
+- The revision B0 bench: the barrier with ENABLE cleared, during an
+  INVALIDATE sweep, with training writes queued, in the first pclk
+  cycle after presetn and under rst_n alone, the exact window of the
+  first forced request and of ACTIVE at both edges, and an ECO A repair
+  whose insertion differs from the target in every folded bit, each
+  failing on a bad RTL copy (`make eco-bench-cases`).
+- Hand-off views of each revision, with the abstract and the SS, TT and
+  FF timing models committed under [views/](views/) and compared with
+  the rebuilt ones by each sign-off run.
+
+Still open are the weaknesses listed under Status, and ECO A's approval
+by the core architects' performance model, which it awaits.
+
 ## Targets and results
 
-All three revisions give SIGNOFF PASS with the checkpoint rings of 22
-entries. The base and ECO A figures come from run 23 of
-[runs/](runs/README.rst), `make signoff SIGNOFF_FLAGS=--record` at
-commit 132dafa, which signed off the base and ECO A and ran the
-project's own checks for each. ECO B's layout script stopped there on
-two facts of the new layout, and after two fixes to that script it was
-signed off with its own checks as run 28 at commit 04dbb99 (`make
-signoff-eco-b checks-eco-b equiv-eco-b`). Run 29, a whole `make signoff
-SIGNOFF_FLAGS=--record` at commit d21667d, then gave SIGNOFF PASS for
-all three revisions in one run, with every own check passing and every
-figure below repeated. The verdict lines are in
-[runs/signoff-runs23-29.txt](runs/signoff-runs23-29.txt). Timing is
-from extracted parasitics with 5% OCV and 10% on the SRAMs, whose
-Liberty is typical only, so paths that touch the SRAMs are estimates.
+The figures below are those of the release run. Timing is from
+extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
+typical only, so paths that touch the SRAMs are estimates.
 
 | Target | Limit | A0 base | B0 ECO A | B0 ECO B |
 |---|---|---|---|---|
@@ -56,14 +80,37 @@ Liberty is typical only, so paths that touch the SRAMs are estimates.
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass |
 | ECO size | 300 cells added or moved at most | n/a | 53 cells | 142 cells |
 | Equivalence with its RTL | proved | pass | pass | pass |
+| Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | pass |
 | Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | 25,322 |
 
 The planned size of about 48,000 cells is corrected to the 24,925 cells
 of the frozen RTL's synthesis (24,915 standard cells and 10 macros) as
 the specification allows. CHECKPOINTS is already at its largest accepted
-value and nothing is added to reach a size. Each B0 revision is proved equal to its
-patched RTL twice, by the sign-off command's equivalence and RTL checks
-and by `make equiv-eco-a` and `make equiv-eco-b`.
+value and nothing is added to reach a size. Each B0 revision is proved
+equal to its patched RTL twice, by the sign-off command's equivalence
+and RTL checks and by `make equiv-eco-a` and `make equiv-eco-b`.
+
+## Building each revision
+
+Each revision is built from this checkout by make, and each step is
+redone only when the content of its inputs changes.
+
+| Revision | Make target | Build folder | Sign-off configuration |
+|---|---|---|---|
+| A0 | `make views` | build/hortensia_itp | signoff/hortensia_itp.toml |
+| B0 with ECO A | `make eco-a` | build/hortensia_itp-eco_a | signoff/hortensia_itp-eco_a.toml |
+| B0 with ECO B | `make eco-b` | build/hortensia_itp-eco_b | signoff/hortensia_itp-eco_b.toml |
+
+Each target writes the revision's GDS to final/ and its abstract,
+netlist, timing models and SPEF at SS, TT and FF, and the SDC of the
+func and shift modes to views/. `make eco-a` and `make eco-b` patch a
+copy of rtl/ and tb/ with eco/eco_a.patch and eco/eco_b.patch and run
+flow/eco_a.tcl and flow/eco_b.tcl on the routed database of the
+revision before. `make handoff` builds all three, and `make
+commit-views` copies each revision's abstract and timing models to
+views/, where they are committed and where each sign-off configuration
+compares them with the ones just built. [doc/integration.rst](doc/integration.rst)
+describes the views.
 
 ## Build and test
 
@@ -74,23 +121,20 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, synthesis, the layout flow through placement and scan stitching,
 the equivalence check of the placed netlist against the RTL, the early
-sign-off run on the placed layout and the floorplan and scan check with
-its failing cases, and the directed bench runs on RTL copies that break
-their rules (`make bench-cases`), 16 minutes on 4 threads from an empty
-build folder and an empty HOME (commit d21667d).
+sign-off run on the placed layout, the floorplan and scan check with its
+failing cases, and the directed bench runs on RTL copies that break
+their rules, for the base (`make bench-cases`) and for both B0
+revisions (`make eco-bench-cases`), 19.5 minutes on 4 threads from an empty build folder and an empty HOME (commit f62e483).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
 reset simulation, the floorplan and scan check, the scan shift
 simulation, the idle power ratio, the SLVT share and the final outline,
-each with a bad input that must fail. It then builds revision B0 and
-signs it off the same way: `make eco-a` and `make eco-b` patch a copy of
-rtl/ and tb/ with eco/eco_a.patch and eco/eco_b.patch, run
-flow/eco_a.tcl and flow/eco_b.tcl on the routed database of the
-revision before, and write their GDS and views under
-build/hortensia_itp-eco_a and build/hortensia_itp-eco_b. The whole run
-took 96 minutes on eight threads in run 29. The base layout from
-synthesis to the views takes about six minutes of that.
+each with a bad input that must fail, and the bench's bad RTL copies. It
+then builds each B0 revision and signs it off the same way, with the
+equivalence job of its final netlist. The release run took 118 minutes
+on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
+the release bars.
 
 The project needs the installed sign-off command `signoff` (1.6d),
 OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, OpenROAD,
@@ -124,9 +168,9 @@ timing is already flat timing.
 The weaknesses known today are these.
 
 - One mutant of the draw over all modules and two of the control draw
-  survive on the base, within the bars (29 of 30 and 18 of 20 caught,
-  run 23); ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and
-  18 of 20 (run 28). Holding an ITT SRAM's chip enable on, and taking
+  survive on the base, within the bars (29 of 30 and 18 of 20 caught);
+  ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and 18 of 20
+  (release run). Holding an ITT SRAM's chip enable on, and taking
   the reset away from bank 2's btb0 read owner or from the FIFO head's
   hit bit, change nothing at the ports, since no response leaves before
   those registers are written again. ECO B's survivor in bit 3 of a
@@ -144,15 +188,23 @@ The weaknesses known today are these.
   every entry, so the history half of review case C1's reset case
   cannot occur in this RTL. Its bad RTL copy (ring-reset) therefore
   also keeps the gates closed and starts its flops at zero.
-- The idle ratio rose from 10.51% to 12.28% with the larger rings, and
-  the rise was not traced to cells (runs/ 2.11).
+- The idle ratio rose from 10.51% to 12.28% with the larger rings. The
+  rise is the ungated clk trunk, which the tree builder now builds with
+  43 buffers in twelve levels against 14 in four, and which adds 0.18 mW
+  of the 0.21 mW rise in the idle window (runs/ 2.14). A shallower trunk
+  was not tried.
 - The store read-back of test=slots was not seen to fail on a bad input.
   Its bad RTL copy is caught by the per-read target check instead.
-- The ECO B bench knows the first forced request only within about nine
-  clk cycles, since the interface allows the BARRIER write's edge and
-  the synchronizer's uncertainty. Coverage and mutants are measured on
-  each revision's patched bench, but the barrier was not run together
-  with a cleared ENABLE, an INVALIDATE sweep or a write during rst_n.
+- The barrier window is exact in simulation, where a synchronizer never
+  resolves late and the bench's clk and pclk edges never coincide. The
+  guard that allows either value when they do coincide is never
+  exercised. ACTIVE is checked at clk resolution on four timed drains,
+  and after rst_n only against the 8-cycle bound. The ECO A check
+  catches a copy that inserts the target alone, but a copy that dropped
+  only PC bits 47:40 was not tried against it. The bad copy for queued
+  training writes also loses a credit, so its first failures are drain
+  time-outs, and the copy that clears BARRIER on rst_n is caught by a
+  check that existed before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. Its paths are ECO B's worst, at +22.5 ps.
 - The APB slave starts an access on `apb_psel` and never reads
