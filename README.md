@@ -211,3 +211,9 @@ The weaknesses known today are these.
   `apb_penable`, which is listed as an unread input.
 - The IR drop is computed with the supplies fed over the block's eleven
   M7 pin shapes of each rail, not at the chip's bumps.
+- The block takes the whole 3% IR-drop limit per rail as its own, and
+  the specification sets no share for the chip grid above the M7 pins
+  (doc/integration.rst, section 6.2).
+- ECO B is built on ECO A's database, so no B0 layout exists without
+  ECO A. If the performance model rejects ECO A, ECO B must be redone
+  on the A0 database.
