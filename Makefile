@@ -33,7 +33,7 @@ all: place picture check
 # A stage's stamp holds a hash of its input files and of the flow
 # settings, and is rewritten only when that hash changes. Stages depend
 # on the stamp, so a new date on an unchanged input redoes nothing.
-FLOW_VARIABLES := $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk) NUM_CORES PNR
+FLOW_VARIABLES := $(shell sed -n '1,/^\# Stages after placement/s/^export \([A-Z_]*\) .*/\1/p' flow/config.mk) NUM_CORES PNR
 FLOW_SETTINGS   = $(foreach name,$(FLOW_VARIABLES),$(name)=$($(name)))
 
 define stamp
@@ -47,7 +47,7 @@ endef
 # Floorplan, power grid and scan swap
 # ----------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) flow/setup.tcl \
                     flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(FLOORPLAN)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
@@ -62,7 +62,7 @@ floorplan: $(FLOORPLAN)/$(DESIGN).odb
 # Placement and scan stitching
 # ----------------------------------------------------------------------
 
-PLACE_INPUTS := $(FLOORPLAN)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+PLACE_INPUTS := $(FLOORPLAN)/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl \
                 flow/place.tcl flow/scan_stitch.tcl
 
 $(PLACE)/inputs.sha256: $(PLACE_INPUTS) FORCE

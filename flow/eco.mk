@@ -57,7 +57,7 @@ synth-eco-b: $(ECO_B)/design.json
 # Changes on the routed database
 # ----------------------------------------------------------------------
 
-ECO_INPUTS := $(FUNC_SDC) flow/config.mk flow/setup.tcl flow/stage.tcl flow/eco.tcl
+ECO_INPUTS := $(FUNC_SDC) flow/setup.tcl flow/stage.tcl flow/eco.tcl
 
 $(ECO_A)/route/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS))
 $(ECO_A)/route/inputs.sha256: $(ROUTE)/$(DESIGN).odb flow/eco_a.tcl $(ECO_INPUTS) FORCE
@@ -98,7 +98,7 @@ $(ECO_B)/route/$(DESIGN).odb: $(ECO_B)/route/inputs.sha256
 # $(call revision_layout,REVISION)
 define revision_layout
 $1/final/inputs.sha256: private FLOW_SETTINGS += $$(call settings_of,$$(FINAL_SETTINGS))
-$1/final/inputs.sha256: $1/route/$$(DESIGN).odb $$(FUNC_SDC) flow/config.mk flow/setup.tcl \
+$1/final/inputs.sha256: $1/route/$$(DESIGN).odb $$(FUNC_SDC) flow/setup.tcl \
                         flow/stage.tcl flow/finish.tcl FORCE
 	$$(stamp)
 

@@ -10,71 +10,8 @@ VIEWS := $(BUILD)/views
 .PHONY: cts route final gds views
 
 # ----------------------------------------------------------------------
-# Fast corner
+# GDS tools
 # ----------------------------------------------------------------------
-
-# FF libraries for hold. The SRAM views are typical only, as in the
-# slow list.
-FF_LIBS = $(foreach vt,RVT LVT SLVT, \
-            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
-            $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
-export FAST_LIB_FILES       = $(FF_LIBS) \
-                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-
-# ----------------------------------------------------------------------
-# Clock tree settings
-# ----------------------------------------------------------------------
-
-# Root gates by instance name, as the top-level RTL names them.
-export ROOT_GATES           = u_fetch_gate.* u_btb_gate.* u_update_gate.* \
-                              u_train_gate.* g_ckpt_gate*u_ckpt_gate.*
-export ROOT_GATE_OFFSET     = 3.0
-export ROOT_GATE_CELL       = ICGx4_ASAP7_75t_L
-export LEAF_GATE_CELL       = ICGx2_ASAP7_75t_L
-
-# LVT buffers and gates keep the insertion delay near 300 ps at SS, and
-# with it the OCV share of every hold check between two branches.
-export CTS_ROOT_BUFFER      = BUFx24_ASAP7_75t_L
-export CTS_BUFFERS          = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_BUFFER_DISTANCE  = 80
-
-# Skew and slew in ps. CTS_TARGET_SLEW is the aim at the register pins
-# and CTS_MAX_SLEW the bound.
-export CTS_MAX_SKEW         = 30
-export CTS_TARGET_SLEW      = 55
-export CTS_MAX_SLEW         = 60
-export CLOCK_WIRE_LAYER     = M5
-export MIN_CLOCK_LAYER      = M4
-
-# Slack kept in hand by every repair, in ps.
-export SETUP_MARGIN         = 10
-export HOLD_MARGIN          = 20
-
-# Hold repair may use the kit's delay cells, which DONT_USE bars along
-# with every other *xp* cell.
-export HOLD_CELLS           = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
-                              HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-
-# ----------------------------------------------------------------------
-# Routing settings
-# ----------------------------------------------------------------------
-
-# Share of each layer's tracks that global routing leaves to detailed
-# routing. The upper layers carry no pin access and need less.
-export ROUTE_ADJUSTMENTS    = M2-M3:0.20 M4-M7:0.10
-export ROUTE_SEED           = 1
-
-# ----------------------------------------------------------------------
-# Finish and GDS settings
-# ----------------------------------------------------------------------
-
-# Each threshold voltage has its own implant, so each needs its own fill.
-export FILL_CELLS           = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-export RC_RULES             = $(PLATFORM_DIR)/rcx_patterns.rules
 
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -88,8 +25,10 @@ GDS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 # so a change of one of them redoes that stage and the ones after it,
 # and nothing before.
 STAGE_SETTINGS = FAST_LIB_FILES CLOCK_WIRE_LAYER MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
-CTS_SETTINGS   = $(STAGE_SETTINGS) ROOT_GATES ROOT_GATE_OFFSET ROOT_GATE_CELL LEAF_GATE_CELL \
-                 CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_TARGET_SLEW CTS_MAX_SLEW
+CTS_SETTINGS   = $(STAGE_SETTINGS) ROOT_GATES ROOT_GATE_OFFSET ROOT_GATE_SITE ROOT_GATE_CELL LEAF_GATE_CELL \
+                 CTS_ROOT_BUFFER CTS_BUFFERS CTS_BUFFER_DISTANCE CTS_MAX_SKEW CTS_TARGET_SLEW CTS_MAX_SLEW \
+                 CLOCK_FREE_BRANCH FREE_BRANCH_GATES FREE_BRANCH_NET FREE_BRANCH_ROOT FREE_BRANCH_DELAY \
+                 FREE_BRANCH_MAX_DELAY_CELLS PORT_TRIM PORT_TRIM_CELLS
 ROUTE_SETTINGS = $(STAGE_SETTINGS) ROUTE_ADJUSTMENTS ROUTE_SEED RC_RULES
 FINAL_SETTINGS = $(STAGE_SETTINGS) FILL_CELLS RC_RULES
 
@@ -103,7 +42,7 @@ $(FINAL)/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(FINAL_SETT
 # Clock tree
 # ----------------------------------------------------------------------
 
-CTS_INPUTS := $(PLACE)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+CTS_INPUTS := $(PLACE)/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl \
               flow/stage.tcl flow/cts.tcl
 
 $(CTS)/inputs.sha256: $(CTS_INPUTS) FORCE
@@ -119,7 +58,7 @@ cts: $(CTS)/$(DESIGN).odb
 # Routing
 # ----------------------------------------------------------------------
 
-ROUTE_INPUTS := $(CTS)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+ROUTE_INPUTS := $(CTS)/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl \
                 flow/stage.tcl flow/route.tcl
 
 $(ROUTE)/inputs.sha256: $(ROUTE_INPUTS) FORCE
@@ -135,7 +74,7 @@ route: $(ROUTE)/$(DESIGN).odb
 # Fill, checks and final database
 # ----------------------------------------------------------------------
 
-FINAL_INPUTS := $(ROUTE)/$(DESIGN).odb $(FUNC_SDC) flow/config.mk flow/setup.tcl \
+FINAL_INPUTS := $(ROUTE)/$(DESIGN).odb $(FUNC_SDC) flow/setup.tcl \
                 flow/stage.tcl flow/finish.tcl
 
 $(FINAL)/inputs.sha256: $(FINAL_INPUTS) FORCE
@@ -179,7 +118,7 @@ export TYPICAL_LIB_FILES    = $(TT_LIBS) \
 export SHIFT_SDC            = constraints/shift.sdc
 
 VIEW_SETTINGS = FAST_LIB_FILES TYPICAL_LIB_FILES FILL_CELLS RC_RULES
-VIEW_INPUTS   = $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/setup.tcl flow/views.tcl
+VIEW_INPUTS   = $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/views.tcl
 
 # Libraries of each corner's session.
 VIEW_LIBS_ss =
@@ -220,3 +159,30 @@ endef
 $(eval $(call view_rules,$(BUILD),views))
 
 views: $(call view_files,$(VIEWS)) $(FINAL)/$(DESIGN).gds
+
+# ----------------------------------------------------------------------
+# Clock tree report of any clocked stage
+# ----------------------------------------------------------------------
+
+# make clock-report [CLOCK_DB=...] [CLOCK_REPORT_DIR=...]
+CLOCK_DB         ?= $(CTS)/$(DESIGN).odb
+CLOCK_REPORT_DIR ?= $(dir $(CLOCK_DB))clock
+# Ungated registers within this many um of the north or south core edge
+# are reported as port registers.
+PORT_BAND        ?= 10
+
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	STAGE_DIR=$(CLOCK_REPORT_DIR) CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR) PORT_BAND=$(PORT_BAND) \
+	  $(PNR) -exit flow/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1 || \
+	  { tail -n 20 $(CLOCK_REPORT_DIR)/clock_report.log; exit 1; }
+	@cat $(CLOCK_REPORT_DIR)/clock_tree.rpt | head -n 40
+	@cat $(CLOCK_REPORT_DIR)/clock_power.rpt
+
+# The idle-ratio check on the stage that clock-report read, with wires
+# estimated from its placement: make stage-idle-ratio CLOCK_DB=...
+.PHONY: stage-idle-ratio
+stage-idle-ratio: clock-report
+	$(MAKE) idle-ratio CHECK_NETLIST=$(CLOCK_REPORT_DIR)/$(DESIGN).v CHECK_DEF=$(CLOCK_REPORT_DIR)/$(DESIGN).def \
+	  CHECK_SPEF=none CHECKS_DIR=$(CLOCK_REPORT_DIR)/checks
