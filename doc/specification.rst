@@ -563,6 +563,61 @@ leaf gates, the ready registers, the synchronizers and a few control
 flops are the only loads on the ungated clock. The SRAM clock pins sit
 under the gate of their table's access logic.
 
+7.1 Clock tree
+--------------
+
+The clk tree is built in three parts (flow/cts.tcl, with its settings
+in flow/config.mk under "Clock tree").
+
+- Root buffer and root gates. The clock pin drives one BUFx24 and the
+  six root gates (ICGx4), which stand in a column beside the pin, so the
+  wire that toggles in every cycle ends there. The gated trees below
+  them cross the core only in cycles whose enables are high.
+- Gated trees. Below each root gate the tree builder balances the leaf
+  gates (ICGx2), registers and SRAM clock pins of its group. The
+  checkpoint rings are the deepest: the 22 leaf gates of a thread stand
+  together beside the checkpoint selects, while the thread's 2,956
+  registers spread over the south half of the core, so each leaf gate
+  drives a tree of its own across it, four to seven levels deep. They
+  set the insertion delay of the clock.
+- Ungated branch. The 140 registers on the ungated clock (section 7)
+  and the six leaf gates hung on it (the intake gates of the fetch,
+  btb0, btb1 and update payloads and two status gates) form one branch
+  with a tree of its own. Its root is fed through a chain of BUFx2
+  cells beside the pin, grown one cell at a time until the mean arrival
+  of the branch's port registers is nearest that of the other port
+  registers. A tree built in one piece from the pin delays each ungated
+  leaf instead, by a chain of large buffers of its own, all of which
+  toggle in every cycle.
+
+The buffers are LVT, BUFx4f to BUFx16f, so that each leaf and each
+buffer that only delays gets a cell sized to its load. The tree's skew
+bound is 30 ps. Every group exchanges paths with the others (the
+ungated valid flops feed the gate enables and the payload registers,
+and the gated pipelines feed the ready and status registers), so all
+registers of clk are balanced to one mean arrival, and the port
+registers (those that an input port reaches or that reach an output
+port, 393 of clk) must lie within the port-register skew bar of section
+1.3 around their mean. After the tree, a leaf whose port registers
+arrive more than 4 ps before that mean gets one buffer in front of them
+where that lowers their spread. The pclk tree is a single net from its
+root buffer to its 49 registers.
+
+The figures below are those of the final A0 layout with extracted
+wires, from ``make clock-report`` and the idle-ratio check (runs/,
+section 2.18), beside those of release 1.0.
+
+================================== ================ ================
+Figure                             Release 1.0      This tree
+================================== ================ ================
+Ungated part: buffers and levels   68 in 14         44 in 10
+Insertion delay at SS (registers)  300 to 334 ps    275 to 316 ps
+Insertion delay at FF (registers)  157 to 180 ps    139 to 167 ps
+Port-register skew                 12.7 ps          15.0 ps
+Clock power, idle window           0.534 mW         0.265 mW
+Clock power, workload window       2.325 mW         1.634 mW
+================================== ================ ================
+
 8. Design for test
 ==================
 
@@ -788,6 +843,16 @@ the tree above them and the clock pins of the gates themselves would
 still toggle on each edge. The root gates stop the tree at its trunk,
 and only the short trunk up to them and the loads of the ungated clock
 (section 7) keep running.
+
+In the idle window the clock network is therefore the root buffer, the
+root gates' clock pins, the padding that balances the shallower root
+groups and the ungated branch of section 7.1 with its delay chain. On
+the final A0 layout (runs/, section 2.18) the standard cells draw
+0.550 mW idle against 5.937 mW at full load, a ratio of 9.26%, of
+which the clock network takes 0.265 mW and 1.634 mW. Release 1.0's
+tree, which delayed each ungated leaf with its own chain of large
+buffers, drew 0.814 mW and 6.632 mW (12.28%), 0.534 mW and 2.325 mW of
+them in its clock network.
 
 11.2 Leakage
 ------------

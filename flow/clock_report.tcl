@@ -215,7 +215,8 @@ foreach entry $sinks {
   } elseif {[string match root:* $group]} {
     lappend by_root($group,$kind) $entry
   } else {
-    lappend by_class("below leaf gates on trunk",$kind) $entry
+    set key "${kind}s behind leaf gates on trunk"
+    lappend by_class($key) $entry
   }
 }
 

@@ -231,3 +231,11 @@ export ROUTE_SEED           = 1
 # Each threshold voltage has its own implant, so each needs its own fill.
 export FILL_CELLS           = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RC_RULES             = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ----------------------------------------------------------------------
+# Functional changes on the routed database
+# ----------------------------------------------------------------------
+
+# Clock slew at SS, in ps, that a leaf of the tree may reach when an ECO
+# hangs a new flop on it: the tree builder's own aim at the registers.
+export ECO_LEAF_SLEW        = 48

@@ -75,7 +75,7 @@ $(ECO_B_CUT): $(ECO_CUT_DIR)/itp_barrier_cut.v scripts/eco_cells.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_cells.py --netlist $< --top itp_barrier_cut --out $@
 
-$(ECO_B)/route/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS) SCAN_FLOP_MAP)
+$(ECO_B)/route/inputs.sha256: private FLOW_SETTINGS += $(call settings_of,$(ROUTE_SETTINGS) SCAN_FLOP_MAP ECO_LEAF_SLEW)
 # New registers take their names from the register record of the
 # changed RTL's synthesis.
 ECO_B_RECORD := $(ECO_B)/synth/$(DESIGN).registers.tsv

@@ -244,8 +244,9 @@ eco_legalize
 
 # One leaf of the tree cannot take a dozen more sinks within the clock
 # slew limit, so each new flop moves to the leaf of the ungated tree of
-# its clock whose registers lie nearest, at most two new flops a leaf, and
-# is placed among those registers, which keeps the leaf's wire short.
+# its clock whose registers lie nearest and that keeps its slew (below),
+# at most two new flops a leaf, and is placed among those registers,
+# which keeps the leaf's wire short.
 # The small pclk tree can have no leaf level, only one net from its root
 # buffer to its registers, and that net then takes all of its clock's new
 # flops. Nets nearer the root drive clock gates, which count as
@@ -301,27 +302,70 @@ dict for {clock count} $per_leaf {
   dict set per_leaf $clock [expr {max(2, ($count + $leaf_count - 1) / $leaf_count)}]
 }
 
+# Worst clock slew at SS over the sinks of a leaf net, in ps.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+# A leaf takes a new flop only if its slew at SS stays within
+# ECO_LEAF_SLEW with it; the leaves of the tree are sized to their
+# loads, so a small leaf buffer may have no room for one more sink far
+# from it. The nearest leaf that has room is taken.
 set leaf_use [dict create]
 dict for {name flop} $flops {
   set pin   [$flop findITerm CLK]
   set clock [flop_clock $flop]
   set box   [$flop getBBox]
-  set best  {}
+  set old_x [$box xMin]
+  set old_y [$box yMin]
+  set old_net [$pin getNet]
+  set candidates {}
   foreach leaf [dict get $leaves $clock] {
     lassign $leaf net x y
     if {[dict exists $leaf_use [$net getName]] && [dict get $leaf_use [$net getName]] >= [dict get $per_leaf $clock]} {
       continue
     }
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq {} || $distance < [lindex $best 1]} {
-      set best [list $net $distance $x $y]
+    lappend candidates [list $net [expr {abs($x - $old_x) + abs($y - $old_y)}] $x $y]
+  }
+  set placed 0
+  set lowest {}
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate net distance x y
+    $pin disconnect
+    $pin connect $net
+    $flop setLocation $x $y
+    estimate_parasitics -placement
+    set slew [leaf_slew $net]
+    if {$slew <= $::env(ECO_LEAF_SLEW)} {
+      set placed 1
+      break
+    }
+    if {$lowest eq {} || $slew < [lindex $lowest 0]} {
+      set lowest [list $slew $candidate]
     }
   }
-  lassign $best net distance x y
+  # A clock whose every leaf is above the bar already (pclk, one net)
+  # takes the leaf where the slew stays lowest.
+  if {!$placed} {
+    lassign $lowest slew candidate
+    lassign $candidate net distance x y
+    $pin disconnect
+    $pin connect $net
+    $flop setLocation $x $y
+    puts [format "ECO B: %s on %s, slew %.1f ps, no leaf of %s within %s ps" $name [$net getName] $slew $clock $::env(ECO_LEAF_SLEW)]
+  }
   dict incr leaf_use [$net getName]
-  $pin disconnect
-  $pin connect $net
-  $flop setLocation $x $y
   lappend ::eco_touched $net
 }
 puts "ECO B: new flops on [dict size $leaf_use] clock leaves"

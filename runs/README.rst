@@ -52,7 +52,11 @@ Run Name                     Commit         Stage     WNS   TNS Hold  Overflow D
 29  whole sign-off           d21667d        sign-off  +22.5 0   +13.5 0        0   6,477    all three pass, figures as 23 and 28 (2.12)
 30  A0 release preview       3604621        sign-off  +41.8 0   +13.5 0        0   6,450    --release passes, views rebuilt (2.13)
 31  20-entry idle ratio      3c4b8c2        power     n/a   n/a n/a   n/a      n/a n/a      10.51% again, clk trunk traced (2.14)
-32  release 1.0            f62e483        sign-off  +22.5 0   +13.5 0        0   6,477    all three pass with --release (2.15)
+32  release 1.0              f62e483        sign-off  +22.5 0   +13.5 0        0   6,477    all three pass with --release (2.15)
+33  release 1.0 rebuilt      3c97f89        power     +40.8 0   +14.3 0        0   6,585    12.28/12.22/12.51% again, trunk traced (2.16)
+34  clock structures at CTS  3c97f89 + tree cts       +45.1 0   +19.9 n/a      n/a 6,448    seven structures, idle 8.8 to 12.0% (2.17)
+35  routed candidates        3c97f89 + tree route     +74.9 0   +17.4 0        0   6,502    port-register skew 12.0 to 22.9 ps (2.17)
+36  partial sign-off, S5     3c97f89 + tree sign-off  +81.2 0   +15.6 0        0   n/a      5 checks pass, port skew 24.0 ps (2.17)
 === ======================== ============== ========= ===== === ===== ======== === ======== ====================================
 
 2. Records
@@ -647,3 +651,183 @@ at the block's M7 pins, not the chip's bumps. Activity comes from a run
 without cell delays, so glitch power is left out. One set of RC rules
 serves every corner. The shift mode's crossings were not searched, and
 the equivalence of the B0 revisions was proved with scan_en held at 0.
+
+2.16 Diagnosis of the deep clk trunk (run 33)
+---------------------------------------------
+
+Run 33 rebuilt the release layouts of all three revisions from commit
+3c97f89 (the release commit f62e483 with a README change) in a separate
+work tree and repeated their idle ratios, 12.28%, 12.22% and 12.51%.
+flow/clock_report.tcl (``make clock-report CLOCK_DB=...``) then walked
+the clk net of that A0 layout and of run 31's 20-entry layout (commit
+3c4b8c2) from the port, with extracted wires. Every cell met before the
+first clock gate belongs to the ungated part of the tree, which toggles
+in every cycle. Arrivals are the late rise at SS and the early rise at
+FF at the clock pins.
+
+=================================== ================= =================
+Branch                              20 entries        22 entries
+                                    (3c4b8c2)         (release 1.0)
+=================================== ================= =================
+Ungated part: buffers, levels       34, 9             68, 14
+Its cells                           30 BUFx12f,       48 BUFx12f,
+                                    3 BUFx16f, BUFx24 19 BUFx16f, BUFx24
+Of them feeding ungated loads only  30                60
+Of them delaying root gates only    1                 4
+Root gates at SS                    33 to 88 ps       46 to 127 ps
+Checkpoint leaf gates at SS         168 to 178 ps     200 to 208 ps
+Gated registers at SS               258 to 295 ps     300 to 334 ps
+Gated registers at FF               137 to 158 ps     157 to 180 ps
+SRAM clock pins at SS               263 to 272 ps     301 to 318 ps
+Ungated registers at SS (levels)    258 to 270 (9)    311 to 327 (11-14)
+Ungated leaf gates at SS (levels)   180 to 243 (6-8)  200 to 278 (7-12)
+Ungated part, power at full clock   0.256 mW          0.446 mW
+activity (SDC activity)
+=================================== ================= =================
+
+The checkpoint registers set the latency. In the release layout their
+deepest leaf arrives at 333.6 ps at SS (thread 0) and 328.2 ps (thread
+1), ahead of the training registers at 322.1 ps. The 22 leaf gates of
+each thread stand in one cluster at x 85 to 102 um and y 22 to 30 um,
+beside the checkpoint selects that read their registers, while the
+2,956 registers of the thread spread over x 16 to 181 um and y 2 to
+68 um. Each leaf gate therefore drives a tree of its own across the
+south half of the core, four to seven levels deep, and the 22-entry
+rings moved that latency from at most 295 ps to at most 334 ps.
+
+The tree builder balances every sink of clk to that latency. The 140
+registers on the ungated clock and the six leaf gates hung on it (the
+intake gates of the fetch, btb0, btb1 and update payloads and two
+status gates) need two to four levels of their own, and the builder
+delays each of their leaves to about 320 ps with a chain of BUFx12f and
+BUFx16f, the smallest cells it was given. 60 of the 68 ungated buffers
+feed only such loads (35 ungated registers alone, 13 leaf gates alone,
+12 both), against 30 of 34 before, and four more delay the root gates
+whose trees are shallower. These chains are the trunk that grew from
+nine to fourteen levels, and they toggle in every cycle of the idle
+window.
+
+2.17 Clock structures (runs 34 to 36)
+-------------------------------------
+
+Each structure was built at the clock-tree stage from the same placed
+database and judged there with the idle-ratio script on the stage's
+netlist and placement-estimated wires (``make stage-idle-ratio``), with
+the clock report and the worst paths. The candidates were then routed.
+All ran on commit 3c97f89 with the working tree's flow.
+
+- S0: the release tree (BUFx12f and BUFx16f, one tree from the port).
+- S1: the release tree with BUFx4f, BUFx6f and BUFx8 added to the
+  builder's list, so that a leaf, or a buffer that only delays, gets a
+  cell sized to its load.
+- S2: an ungated branch. The 140 ungated registers are taken off the
+  port net while the gated trees are built, get a tree of their own,
+  and its root is delayed once by a chain of BUFx2 cells beside the pin
+  (flow/cts.tcl, CLOCK_FREE_BRANCH), with BUFx12f and BUFx16f only.
+- S3: S2 with the six ungated leaf gates on the branch as well
+  (FREE_BRANCH_GATES), their trees built first.
+- S4: S1 and S2. S5: S1 and S3.
+- S6: S5 with each root gate at the mean position of its loads instead
+  of beside the pin (ROOT_GATE_SITE = sinks).
+
+In S2 to S6 the chain was first grown until the branch's registers met
+the mean arrival of all gated registers.
+
+========== ======= ======== ====== =========== ======== ======= ====== =====
+Structure  Idle    Workload Ratio  Ungated     Its      Clock   Setup  Hold
+           (mW)    (mW)            part        power    buffers (ps)   FF
+========== ======= ======== ====== =========== ======== ======= ====== =====
+S0         0.752   6.264    12.01% 68, 14 lev. 0.461 mW 852     +24.3  +17.6
+S1         0.506   5.765    8.78%  36, 11      0.208    1,405   +44.1  +20.0
+S2         0.628   6.137    10.24% 48, 14      0.344    832     +39.3  +20.0
+S3         0.583   6.188    9.43%  34, 10      0.279    842     +24.8  +19.9
+S4         0.515   5.488    9.38%  42, 12      0.252    814     +46.5  +19.3
+S5         0.495   5.579    8.87%  45, 11      0.211    829     +34.9  +19.9
+S6         0.544   5.858    9.29%  49, 12      0.257    1,428   +34.2  +19.8
+========== ======= ======== ====== =========== ======== ======= ====== =====
+
+Power of the ungated part is at full clock activity from the SDC; idle
+and workload power and their ratio come from the idle-ratio script at
+the clock-tree stage, whose wires are estimated, so they read lower
+than the final layout's (S0 gives 12.01% here against 12.28% routed).
+Timing is the stage's, before routing.
+
+Smaller cells (S1) took most of the power: the builder then sizes each
+leaf and each delaying buffer to its load, and the clock buffers' power
+at full activity fell from 5.11 to 4.81 mW although their count rose to
+1,405. The ungated branch took the padding off the leaves: with it, the
+ungated part fell to 42 or 45 buffers with small cells, and the gated
+trees needed fewer buffers (814 to 829), which brought the workload
+power lowest (S4, S5). Root gates at their loads (S6) lengthened the
+wire that toggles in every cycle and raised idle power by 0.05 mW
+against S5, so the root gates stay beside the pin.
+
+The routed candidates were judged on the port-register skew as well,
+from the clock report's count (the registers that an input port
+reaches or that reach an output port, 393 of clk, as the sign-off
+command counts them), which read 10.0 ps on the release layout against
+the sign-off command's 12.7 ps.
+
+============================================= ======= ====== ==========
+Routed candidate                              Setup   Hold   Port skew
+                                              (ps)    FF     (report)
+============================================= ======= ====== ==========
+S0, release 1.0                               +40.8   +14.3  10.0 ps
+S1                                            +72.7   +12.9  15.4 ps
+S4, chain to the port registers' mean         +55.1   +16.2  16.2 ps
+S5, chain to all gated registers' mean        +71.4   +16.1  22.9 ps
+S5, chain to the port registers' mean         +76.0   +17.2  15.3 ps
+S4, chain to port mean, leaf trim             +68.8   +3.5   12.0 ps
+S5, chain to port mean, leaf trim (chosen)    +74.9   +17.4  13.4 ps
+S5, as chosen, chain cells sized, late leaves +86.5   +16.4  15.1 ps
+============================================= ======= ====== ==========
+
+Run 36 gave S5 with the chain at the mean of all gated registers to the
+sign-off command (``--only slack,clocks,electrical,power,parasitics``):
+all five passed, setup +81.2 ps and hold +15.6 ps at FF, but the
+port-register skew was 24.0 ps (u_update.u1_pc[28] at 298.6 ps against a
+mean of 274.5 ps), within the locked 58.8 ps and above release 1.0's
+12.7 ps. The registers behind the update and btb intake gates arrived
+14 to 18 ps after the branch's own registers, and the chain had matched
+the latter to all gated registers.
+
+Four changes were then tried on the port-register skew:
+
+1. The chain grows until the mean arrival of the branch's port
+   registers is nearest that of the other port registers: 15.3 ps.
+2. After the tree, each leaf net whose port registers arrive more than
+   4 ps before the mean gets one buffer in front of them, of the size
+   among BUFx2 to BUFx12f that lowers the skew most, and none if no
+   size does (PORT_TRIM): 13.4 ps with S5, 12.0 ps with S4, whose hold
+   at FF then fell to +3.5 ps. A first form with one BUFx2 on every
+   leaf more than 8 ps early raised the stage's skew from 14.7 to
+   25.7 ps, since a BUFx2 in front of a dozen clock pins adds 25 to
+   40 ps.
+3. The chain's cells sized among BUFx3, BUFx4f and HB1xp67 to meet the
+   mean to 0.2 ps, and the latest leaves moved one buffer up where that
+   lowered the skew: 12.0 ps at the stage, 15.1 ps routed. No late
+   leaf was moved, since one buffer's step (about 20 ps) overshot.
+
+4. The tree builder's skew bound lowered from 30 to 20 ps (15 ps gave
+   the same tree) on the chosen structure: 9.3 ps routed, with no leaf
+   trimmed, but the builder then used 1,493 clock buffers, the clock
+   arrived 45 ps later (mean of the port registers 336.6 against
+   291.1 ps) and the cell area rose by 70 um2. Taken to the final A0
+   layout and the idle-ratio check with extracted wires, it drew
+   0.650 mW idle and 6.367 mW at full load, a ratio of 10.22% against
+   9.26% for the chosen structure (section 2.18), which leaves ECO B
+   (0.3 points above A0 in both releases) at the 10.5% target and
+   gives back 0.43 of the 0.70 mW recovered at full load.
+
+The stage's estimate and the routed figure differed by up to 3 ps
+either way (14.3 against 13.4 ps for the chosen structure, 12.0
+against 15.1 ps for the third change), so a trim that the stage judges
+does not hold to a few ps after routing.
+
+The chosen structure is S5 with the chain at the port registers' mean,
+the leaf trim and the skew bound of 30 ps: the lowest idle power of all
+the candidates, the second-lowest workload power, setup +74.9 ps and
+hold +17.4 ps in the flow, and a port-register skew above release
+1.0's (section 2.18). The bound of 20 ps meets that skew but spends
+most of the power that this change recovers, so the skew stays listed
+as a missed target of this change.
