@@ -20,68 +20,108 @@ channel, with the fetch and BTB pins on the north edge, the update pins
 on the south edge and APB on the west edge. `make doc/layout.png` makes
 the picture from the final layout.
 
-## Release 1.0
+## Release 1.1 (candidate, release run not yet made)
 
-Release 1.0 is commit f62e483, tagged `v1.0`. Its release run, run 32
-of [runs/](runs/README.rst), was `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone with an empty build folder and an empty HOME. It
-rebuilt every revision from the committed files and gave SIGNOFF PASS
-at all three levels (hortensia_itp, hortensia_itp-eco_a and
-hortensia_itp-eco_b) with nothing pending, and every own check passed
-with each of its bad inputs failing. The verdict lines are in
-[runs/signoff-release-1.0.txt](runs/signoff-release-1.0.txt). The
-sign-off command refuses --record in a release, so the run compared its
-figures with runs/signoff.csv as recorded by run 29, within the 2%
-that the record check allows. What the run did not check is listed in
-section 2.15 of runs/.
+Release 1.1 recovers clock-tree power on A0 and on both B0 revisions,
+with the RTL, the testbench and the bad RTL copies as in release 1.0.
+Its candidate is commit 1d27faf. Run 37 of [runs/](runs/README.rst),
+`make signoff SIGNOFF_FLAGS=--record` at commit 2c9a1fe in a fresh
+clone, gave SIGNOFF PASS at A0 and ECO A and failed ECO B's clock slew,
+which commit 1d27faf mends in the ECO B script; run 38 then passed ECO
+B's clock, frozen, slack and electrical checks (runs/, section 2.18).
+The record run of the candidate and its release run have not been
+made, so release 1.1 is not yet released and release 1.0 stays the
+current release. The figures below are those of run 37 (A0, ECO A) and
+run 38 with the idle-ratio check on its layout (ECO B).
 
-Closed in this release:
+The ungated part of the clk tree of release 1.0 had grown to 68
+buffers in 14 levels: the tree builder delayed each leaf of the
+registers and gates on the ungated clock to the latency of the
+checkpoint rings with a chain of large buffers of its own, all of which
+toggle in every cycle (runs/, section 2.16). The ungated loads now form
+one branch with a tree of its own, delayed once by a chain of BUFx2
+cells beside the clock pin, and the builder may size leaves from BUFx4f
+up (specification, section 7.1; runs/, section 2.17). The ungated part
+is now 44 buffers in 10 levels.
 
-- Function, throughput and latency to the specification, with the
-  checkpoint rings of 22 entries and 20 live checkpoints per thread.
-- Every target of the requirements at all three levels (table below).
-- Revision B0: ECO A and ECO B as scripts on the routed database, each
-  within 300 changed cells and proved equal to its patched RTL.
-- The revision B0 bench: the barrier with ENABLE cleared, during an
-  INVALIDATE sweep, with training writes queued, in the first pclk
-  cycle after presetn and under rst_n alone, the exact window of the
-  first forced request and of ACTIVE at both edges, and an ECO A repair
-  whose insertion differs from the target in every folded bit, each
-  failing on a bad RTL copy (`make eco-bench-cases`).
-- Hand-off views of each revision, with the abstract and the SS, TT and
-  FF timing models committed under [views/](views/) and compared with
-  the rebuilt ones by each sign-off run.
+| Target of this change | Bar | A0 | B0 ECO A | B0 ECO B | Met |
+|---|---|---|---|---|---|
+| Idle ratio | 10.5% at most | 9.26% | 9.20% | 9.49% | yes |
+| Full-load standard-cell power | 0.15 mW below release 1.0 | 5.937 mW (-0.695 mW) | 5.973 mW (-0.695 mW) | 5.997 mW (-0.698 mW) | yes |
+| Setup WNS at SS | release 1.0's or more | +77.7 (+41.8) | +77.7 (+41.9) | +48.8 (+22.5) | yes |
+| Hold WNS at FF | release 1.0's or more | +16.2 (+13.5) | +16.2 (+13.5) | +16.8 (+13.6) | yes |
+| Port-register skew | release 1.0's or less | 15.0 (12.7) | 15.0 (12.7) | 15.2 (12.6) | no |
+| ECO cells added or moved | 300 at most | n/a | 53 | 143 | yes |
+| Equivalence of each B0 netlist with its RTL | proved | n/a | pass | not yet run | open |
 
-Still open are the weaknesses listed under Status, and ECO A's approval
-by the core architects' performance model, which it awaits.
+Release 1.0's figures are in brackets. The port-register skew target is
+missed at every level. Four well-founded changes were tried on it
+(runs/, section 2.17): the delay chain matched to the port registers
+rather than to all gated registers (from 24.0 ps to about 15 ps), a
+buffer in front of early leaves of port registers where it lowers the
+spread, sized chain cells with late leaves moved up one buffer, and the
+tree builder's skew bound lowered from 30 to 20 ps. The last meets the
+skew (about 9 ps by the clock report, against 10.0 ps for release 1.0)
+but delays the clock by 45 ps and raises A0's idle ratio to 10.22% and
+its full-load power to 6.367 mW. With ECO B about 0.3 points above A0,
+as in both layouts measured, that leaves ECO B at the 10.5% target, and
+it gives back 0.43 of the 0.70 mW recovered, so it was not taken. The skew
+stays within the locked bar of 58.8 ps.
+
+## Release 1.0 (current release)
+
+Release 1.0 is commit f62e483. The repository holds no tag for it. Its
+release run, run 32 of [runs/](runs/README.rst), gave SIGNOFF PASS at
+all three levels under the release bars; the verdict lines are in
+[runs/signoff-release-1.0.txt](runs/signoff-release-1.0.txt) and its
+figures in section 2.15 of runs/. It closed the function, throughput
+and latency to the specification with checkpoint rings of 22 entries,
+every target of the requirements at all three levels, revision B0
+(ECO A and ECO B as scripts on the routed database), the revision B0
+bench with its bad RTL copies, and the hand-off views.
+
+| Figure (release 1.0, run 32) | A0 base | B0 ECO A | B0 ECO B |
+|---|---|---|---|
+| Setup WNS at SS | +41.8 ps | +41.9 ps | +22.5 ps |
+| Hold WNS at SS and FF | +46.8 ps, +13.5 ps | +46.8 ps, +13.5 ps | +46.8 ps, +13.6 ps |
+| Port-register skew | 12.7 ps | 12.7 ps | 12.6 ps |
+| Idle ratio | 12.28% | 12.22% | 12.51% |
+| Full-load standard-cell power | 6.632 mW | 6.668 mW | 6.695 mW |
+| Power (workload, sign-off) | 38.5 mW | 38.5 mW | 38.6 mW |
+| Utilization | 45.7% | 45.7% | 45.8% |
+| ECO size | n/a | 53 cells | 142 cells |
 
 ## Targets and results
 
-The figures below are those of the release run. Timing is from
+The figures below are those of record run 37 at commit 2c9a1fe, whose
+A0 and ECO A layouts the candidate 1d27faf keeps. ECO B's column is
+from run 38, a partial sign-off of the candidate's ECO B, with the
+idle-ratio check on the same layout; what that run did not measure is
+marked n/a. Timing is from
 extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
 typical only, so paths that touch the SRAMs are estimates.
 
 | Target | Limit | A0 base | B0 ECO A | B0 ECO B |
 |---|---|---|---|---|
-| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +41.8 ps | +41.9 ps | +22.5 ps |
-| Hold at SS and FF | 8 ps uncertainty | +46.8 ps SS, +13.5 ps FF | +46.8 ps SS, +13.5 ps FF | +46.8 ps SS, +13.6 ps FF |
-| Scan shift, both clocks | 10 ns | setup +930 ps | setup +930 ps | setup +837 ps |
-| Port-register skew | 5% of the period or 30 ps | 12.7 ps | 12.7 ps | 12.6 ps |
-| clk to pclk crossings | bounded, synchronized | pass | pass | pass (two more) |
+| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +77.7 ps | +77.7 ps | +48.8 ps |
+| Hold at SS and FF | 8 ps uncertainty | +41.7 ps SS, +16.2 ps FF | +41.7 ps SS, +16.2 ps FF | +38.7 ps SS, +16.8 ps FF |
+| Scan shift, both clocks | 10 ns | setup +928 ps | setup +928 ps | setup +842 ps |
+| Port-register skew | 5% of the period or 30 ps | 15.0 ps | 15.0 ps | 15.2 ps |
+| clk to pclk crossings | bounded, synchronized | pass | pass | n/a (partial run) |
 | Throughput | 1 prediction and 2 BTB reads a cycle | 1.0 and 2.0 | 1.0 and 2.0 | 1.0 and 2.0 |
 | Prediction and BTB read latency | 6 and 4 cycles at most | 5 and 3 | 5 and 3 | 5 and 3 |
-| Outline | near 1.5:1 at 46% | 1.478:1 at 45.7% | 1.478:1 at 45.7% | 1.478:1 at 45.8% |
+| Outline | near 1.5:1 at 46% | 1.478:1 at 45.5% | 1.478:1 at 45.5% | n/a (partial run) |
 | Die area | 34,500 um2 at most | 34,451 um2 | 34,451 um2 | 34,451 um2 |
-| Routing layers | M1 to M7 | no router violation | no router violation | no router violation |
-| Static IR drop | 3% per rail | 0.57% (3.6 mV) | 0.57% (3.6 mV) | 0.57% (3.6 mV) |
-| SLVT share | 25% of cells at most | 0.00% | 0.00% | 0.00% |
-| Idle standard-cell power | 14% of full load at most | 12.28% | 12.22% | 12.51% |
-| Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | 9 chains, shift clean |
-| DRC and LVS | no error beyond a stock block's | pass | pass | pass |
-| ECO size | 300 cells added or moved at most | n/a | 53 cells | 142 cells |
-| Equivalence with its RTL | proved | pass | pass | pass |
-| Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | pass |
-| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | 25,322 |
+| Routing layers | M1 to M7 | no router violation | no router violation | no router violation (flow) |
+| Static IR drop | 3% per rail | 0.57% (3.6 mV) | 0.57% (3.6 mV) | n/a (partial run) |
+| SLVT share | 25% of cells at most | 0.00% | 0.00% | n/a (partial run) |
+| Idle standard-cell power | 14% of full load at most | 9.26% | 9.20% | 9.49% |
+| Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | n/a (partial run) |
+| DRC and LVS | no error beyond a stock block's | pass | pass | n/a (partial run) |
+| ECO size | 300 cells added or moved at most | n/a | 53 cells | 143 cells |
+| Equivalence with its RTL | proved | pass | pass | n/a (partial run) |
+| Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | n/a (partial run) |
+| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | n/a (partial run) |
 
 The planned size of about 48,000 cells is corrected to the 24,925 cells
 of the frozen RTL's synthesis (24,915 standard cells and 10 macros) as
@@ -124,7 +164,7 @@ the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout, the floorplan and scan check with its
 failing cases, and the directed bench runs on RTL copies that break
 their rules, for the base (`make bench-cases`) and for both B0
-revisions (`make eco-bench-cases`), 19.5 minutes on 4 threads from an empty build folder and an empty HOME (commit f62e483).
+revisions (`make eco-bench-cases`), 19.7 minutes on 4 threads from an empty build folder and an empty HOME (commit 1d27faf, with a sign-off run loading the machine).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
@@ -160,7 +200,11 @@ frozen again at commit 5ec6326. The outline is derived from the routed
 cell area of that RTL, inside the die area goal of 34,500 um2. Revision
 B0 changes the routed database only through the two ECO scripts, with
 the pins, outline, power grid and clock tree of the database before it,
-and its new flops on existing clock leaves and scan chains. ECO A awaits
+and its new flops on existing clock leaves and scan chains. Release 1.1 changed
+the clock tree and the repairs after it, and nothing else: the RTL, the
+testbench in tb/ (locked as released), the bench hunks of both ECO
+patches and tests/cases are those of release 1.0, and the ECO scripts
+ran unchanged on the new databases. ECO A awaits
 performance-model approval from the core architects. signoff/pending
 lists no open item. The design is flat, so the sign-off command's
 timing is already flat timing.
@@ -170,7 +214,8 @@ The weaknesses known today are these.
 - One mutant of the draw over all modules and two of the control draw
   survive on the base, within the bars (29 of 30 and 18 of 20 caught);
   ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and 18 of 20
-  (release run). Holding an ITT SRAM's chip enable on, and taking
+  (release 1.0's run; run 37 caught 29 of 30 and 18 of 20 on A0 and 28
+  of 30 and 18 of 20 on ECO A). Holding an ITT SRAM's chip enable on, and taking
   the reset away from bank 2's btb0 read owner or from the FIFO head's
   hit bit, change nothing at the ports, since no response leaves before
   those registers are written again. ECO B's survivor in bit 3 of a
@@ -188,11 +233,17 @@ The weaknesses known today are these.
   every entry, so the history half of review case C1's reset case
   cannot occur in this RTL. Its bad RTL copy (ring-reset) therefore
   also keeps the gates closed and starts its flops at zero.
-- The idle ratio rose from 10.51% to 12.28% with the larger rings. The
-  rise is the ungated clk trunk, which the tree builder now builds with
-  43 buffers in twelve levels against 14 in four, and which adds 0.18 mW
-  of the 0.21 mW rise in the idle window (runs/ 2.14). A shallower trunk
-  was not tried.
+- The port-register skew is 15.0, 15.0 and 15.2 ps against
+  release 1.0's 12.7, 12.7 and 12.6 ps, a missed target of release 1.1
+  (within the locked 58.8 ps). The ungated branch is delayed as a whole
+  to the mean of the port registers, but its registers behind the
+  intake gates and the gated trees' own groups spread by up to 25 ps,
+  and the builder's tighter skew bound that closes it costs most of
+  the recovered power (runs/, section 2.17). The clock skew over all
+  registers rose from 28.9 to 36.4 ps at A0.
+- The clock-tree stage judges a structure with placement-estimated
+  wires, and its port-register skew differed from the routed one by up
+  to 3 ps either way, so the leaf trim is judged before routing only.
 - The store read-back of test=slots was not seen to fail on a bad input.
   Its bad RTL copy is caught by the per-read target check instead.
 - The barrier window is exact in simulation, where a synchronizer never
@@ -206,7 +257,8 @@ The weaknesses known today are these.
   time-outs, and the copy that clears BARRIER on rst_n is caught by a
   check that existed before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
-  a boundary register. Its paths are ECO B's worst, at +22.5 ps.
+  a boundary register. Its paths were ECO B's worst in release 1.0, at
+  +22.5 ps.
 - The APB slave starts an access on `apb_psel` and never reads
   `apb_penable`, which is listed as an unread input.
 - The IR drop is computed with the supplies fed over the block's eleven
