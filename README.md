@@ -24,15 +24,17 @@ the picture from the final layout.
 
 Release 1.1 recovers clock-tree power on A0 and on both B0 revisions,
 with the RTL, the testbench and the bad RTL copies as in release 1.0.
-Its candidate is commit 1d27faf. Run 37 of [runs/](runs/README.rst),
-`make signoff SIGNOFF_FLAGS=--record` at commit 2c9a1fe in a fresh
-clone, gave SIGNOFF PASS at A0 and ECO A and failed ECO B's clock slew,
-which commit 1d27faf mends in the ECO B script; run 38 then passed ECO
-B's clock, frozen, slack and electrical checks (runs/, section 2.18).
-The record run of the candidate and its release run have not been
+Its candidate is commit 64bdb58. Run 39 of [runs/](runs/README.rst),
+`make signoff SIGNOFF_FLAGS=--record` at commit 1d27faf in a fresh
+clone with an empty build folder and an empty HOME, gave SIGNOFF PASS
+at A0 and ECO A, and failed ECO B's rebuilt check because ECO B's
+committed timing models were stale. Commit 64bdb58 renews them and
+changes nothing else, and run 40 signed off ECO B there with the
+record option and ran its own checks. Together they gave SIGNOFF PASS at all three levels, every own check passed with each of its bad inputs failing, and both equivalence jobs ended EQUIVALENT; the verdict lines are in [runs/signoff-record-1.1.txt](runs/signoff-record-1.1.txt). No single record run
+of commit 64bdb58 covers all three levels yet, and the release run,
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone, has not been
 made, so release 1.1 is not yet released and release 1.0 stays the
-current release. The figures below are those of run 37 (A0, ECO A) and
-run 38 with the idle-ratio check on its layout (ECO B).
+current release. The figures below are those of runs 39 and 40.
 
 The ungated part of the clk tree of release 1.0 had grown to 68
 buffers in 14 levels: the tree builder delayed each leaf of the
@@ -52,7 +54,7 @@ is now 44 buffers in 10 levels.
 | Hold WNS at FF | release 1.0's or more | +16.2 (+13.5) | +16.2 (+13.5) | +16.8 (+13.6) | yes |
 | Port-register skew | release 1.0's or less | 15.0 (12.7) | 15.0 (12.7) | 15.2 (12.6) | no |
 | ECO cells added or moved | 300 at most | n/a | 53 | 143 | yes |
-| Equivalence of each B0 netlist with its RTL | proved | n/a | pass | not yet run | open |
+| Equivalence of each B0 netlist with its RTL | proved | n/a | pass | pass | yes |
 
 Release 1.0's figures are in brackets. The port-register skew target is
 missed at every level. Four well-founded changes were tried on it
@@ -93,11 +95,8 @@ bench with its bad RTL copies, and the hand-off views.
 
 ## Targets and results
 
-The figures below are those of record run 37 at commit 2c9a1fe, whose
-A0 and ECO A layouts the candidate 1d27faf keeps. ECO B's column is
-from run 38, a partial sign-off of the candidate's ECO B, with the
-idle-ratio check on the same layout; what that run did not measure is
-marked n/a. Timing is from
+The figures below are those of record runs 39 (A0, ECO A) and 40
+(ECO B), the release 1.1 candidate. Timing is from
 extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
 typical only, so paths that touch the SRAMs are estimates.
 
@@ -107,21 +106,21 @@ typical only, so paths that touch the SRAMs are estimates.
 | Hold at SS and FF | 8 ps uncertainty | +41.7 ps SS, +16.2 ps FF | +41.7 ps SS, +16.2 ps FF | +38.7 ps SS, +16.8 ps FF |
 | Scan shift, both clocks | 10 ns | setup +928 ps | setup +928 ps | setup +842 ps |
 | Port-register skew | 5% of the period or 30 ps | 15.0 ps | 15.0 ps | 15.2 ps |
-| clk to pclk crossings | bounded, synchronized | pass | pass | n/a (partial run) |
+| clk to pclk crossings | bounded, synchronized | pass | pass | pass (two more) |
 | Throughput | 1 prediction and 2 BTB reads a cycle | 1.0 and 2.0 | 1.0 and 2.0 | 1.0 and 2.0 |
 | Prediction and BTB read latency | 6 and 4 cycles at most | 5 and 3 | 5 and 3 | 5 and 3 |
-| Outline | near 1.5:1 at 46% | 1.478:1 at 45.5% | 1.478:1 at 45.5% | n/a (partial run) |
+| Outline | near 1.5:1 at 46% | 1.478:1 at 45.5% | 1.478:1 at 45.5% | 1.478:1 at 45.5% |
 | Die area | 34,500 um2 at most | 34,451 um2 | 34,451 um2 | 34,451 um2 |
-| Routing layers | M1 to M7 | no router violation | no router violation | no router violation (flow) |
-| Static IR drop | 3% per rail | 0.57% (3.6 mV) | 0.57% (3.6 mV) | n/a (partial run) |
-| SLVT share | 25% of cells at most | 0.00% | 0.00% | n/a (partial run) |
+| Routing layers | M1 to M7 | no router violation | no router violation | no router violation |
+| Static IR drop | 3% per rail | 0.57% (3.6 mV) | 0.57% (3.6 mV) | 0.57% (3.6 mV) |
+| SLVT share | 25% of cells at most | 0.00% | 0.00% | 0.00% |
 | Idle standard-cell power | 14% of full load at most | 9.26% | 9.20% | 9.49% |
-| Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | n/a (partial run) |
-| DRC and LVS | no error beyond a stock block's | pass | pass | n/a (partial run) |
+| Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | 9 chains, shift clean |
+| DRC and LVS | no error beyond a stock block's | pass | pass | pass |
 | ECO size | 300 cells added or moved at most | n/a | 53 cells | 143 cells |
-| Equivalence with its RTL | proved | pass | pass | n/a (partial run) |
-| Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | n/a (partial run) |
-| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | n/a (partial run) |
+| Equivalence with its RTL | proved | pass | pass | pass |
+| Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | pass |
+| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | 25,322 |
 
 The planned size of about 48,000 cells is corrected to the 24,925 cells
 of the frozen RTL's synthesis (24,915 standard cells and 10 macros) as
@@ -214,8 +213,7 @@ The weaknesses known today are these.
 - One mutant of the draw over all modules and two of the control draw
   survive on the base, within the bars (29 of 30 and 18 of 20 caught);
   ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and 18 of 20
-  (release 1.0's run; run 37 caught 29 of 30 and 18 of 20 on A0 and 28
-  of 30 and 18 of 20 on ECO A). Holding an ITT SRAM's chip enable on, and taking
+  (release 1.0's run; runs 39 and 40 caught A0 29 of 30 and 18 of 20; ECO A 28 of 30 and 18 of 20; ECO B 27 of 30 and 18 of 20). Holding an ITT SRAM's chip enable on, and taking
   the reset away from bank 2's btb0 read owner or from the FIFO head's
   hit bit, change nothing at the ports, since no response leaves before
   those registers are written again. ECO B's survivor in bit 3 of a
@@ -258,7 +256,7 @@ The weaknesses known today are these.
   check that existed before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. Its paths were ECO B's worst in release 1.0, at
-  +22.5 ps.
+  +22.5 ps, and are +48.8 ps in run 40.
 - The APB slave starts an access on `apb_psel` and never reads
   `apb_penable`, which is listed as an unread input.
 - The IR drop is computed with the supplies fed over the block's eleven
