@@ -24,17 +24,17 @@ the picture from the final layout.
 
 Release 1.1 recovers clock-tree power on A0 and on both B0 revisions,
 with the RTL, the testbench and the bad RTL copies as in release 1.0.
-Its candidate is commit 64bdb58. Run 39 of [runs/](runs/README.rst),
-`make signoff SIGNOFF_FLAGS=--record` at commit 1d27faf in a fresh
-clone with an empty build folder and an empty HOME, gave SIGNOFF PASS
-at A0 and ECO A, and failed ECO B's rebuilt check because ECO B's
-committed timing models were stale. Commit 64bdb58 renews them and
-changes nothing else, and run 40 signed off ECO B there with the
-record option and ran its own checks. Together they gave SIGNOFF PASS at all three levels, every own check passed with each of its bad inputs failing, and both equivalence jobs ended EQUIVALENT; the verdict lines are in [runs/signoff-record-1.1.txt](runs/signoff-record-1.1.txt). No single record run
-of commit 64bdb58 covers all three levels yet, and the release run,
+Run 41 of [runs/](runs/README.rst), one whole `make signoff
+SIGNOFF_FLAGS=--record` at commit 34a7f10 in a fresh clone with an
+empty build folder and an empty HOME, gave SIGNOFF PASS at A0, ECO A
+and ECO B, with the committed views passing the rebuilt check, every
+own check passing, each of its 34 bad inputs failing and both
+equivalence jobs ending EQUIVALENT; the verdict lines are in
+[runs/signoff-record-1.1.txt](runs/signoff-record-1.1.txt). Its figures
+equal those of the earlier record runs 39 and 40. The release run,
 `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, has not been
-made, so release 1.1 is not yet released and release 1.0 stays the
-current release. The figures below are those of runs 39 and 40.
+made yet, so release 1.0 stays the current release. The figures below
+are those of run 41.
 
 The ungated part of the clk tree of release 1.0 had grown to 68
 buffers in 14 levels: the tree builder delayed each leaf of the
@@ -95,8 +95,8 @@ bench with its bad RTL copies, and the hand-off views.
 
 ## Targets and results
 
-The figures below are those of record runs 39 (A0, ECO A) and 40
-(ECO B), the release 1.1 candidate. Timing is from
+The figures below are those of record run 41, the release 1.1
+candidate. Timing is from
 extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
 typical only, so paths that touch the SRAMs are estimates.
 
@@ -213,7 +213,7 @@ The weaknesses known today are these.
 - One mutant of the draw over all modules and two of the control draw
   survive on the base, within the bars (29 of 30 and 18 of 20 caught);
   ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and 18 of 20
-  (release 1.0's run; runs 39 and 40 caught A0 29 of 30 and 18 of 20; ECO A 28 of 30 and 18 of 20; ECO B 27 of 30 and 18 of 20). Holding an ITT SRAM's chip enable on, and taking
+  (release 1.0's run and run 41 alike). Holding an ITT SRAM's chip enable on, and taking
   the reset away from bank 2's btb0 read owner or from the FIFO head's
   hit bit, change nothing at the ports, since no response leaves before
   those registers are written again. ECO B's survivor in bit 3 of a
@@ -256,7 +256,7 @@ The weaknesses known today are these.
   check that existed before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. Its paths were ECO B's worst in release 1.0, at
-  +22.5 ps, and are +48.8 ps in run 40.
+  +22.5 ps, and are +48.8 ps in run 41.
 - The APB slave starts an access on `apb_psel` and never reads
   `apb_penable`, which is listed as an unread input.
 - The IR drop is computed with the supplies fed over the block's eleven
