@@ -20,21 +20,23 @@ channel, with the fetch and BTB pins on the north edge, the update pins
 on the south edge and APB on the west edge. `make doc/layout.png` makes
 the picture from the final layout.
 
-## Release 1.1 (candidate, release run not yet made)
+## Release 1.1 (current release)
 
-Release 1.1 recovers clock-tree power on A0 and on both B0 revisions,
-with the RTL, the testbench and the bad RTL copies as in release 1.0.
-Run 41 of [runs/](runs/README.rst), one whole `make signoff
-SIGNOFF_FLAGS=--record` at commit 34a7f10 in a fresh clone with an
-empty build folder and an empty HOME, gave SIGNOFF PASS at A0, ECO A
-and ECO B, with the committed views passing the rebuilt check, every
-own check passing, each of its 34 bad inputs failing and both
-equivalence jobs ending EQUIVALENT; the verdict lines are in
-[runs/signoff-record-1.1.txt](runs/signoff-record-1.1.txt). Its figures
-equal those of the earlier record runs 39 and 40. The release run,
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone, has not been
-made yet, so release 1.0 stays the current release. The figures below
-are those of run 41.
+Release 1.1 is commit c9954fe. The repository holds no tag for it. It
+recovers clock-tree power on A0 and on both B0 revisions, with the RTL,
+the testbench and the bad RTL copies as in release 1.0. Its release
+run, run 42 of [runs/](runs/README.rst), `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
+and an empty HOME, gave SIGNOFF PASS at A0, ECO A and ECO B under the
+release bars with nothing pending, in 129 minutes on eight threads.
+The committed views of each revision passed the rebuilt check, every
+own check passed, each of its 34 bad inputs failed and both
+equivalence jobs ended EQUIVALENT; the verdict lines are in
+[runs/signoff-release-1.1.txt](runs/signoff-release-1.1.txt). Record run
+41, one whole `make signoff SIGNOFF_FLAGS=--record` at commit 34a7f10,
+wrote the runs/signoff.csv that the release run compared with
+([runs/signoff-record-1.1.txt](runs/signoff-record-1.1.txt)). The
+figures below are those of run 42.
 
 The ungated part of the clk tree of release 1.0 had grown to 68
 buffers in 14 levels: the tree builder delayed each leaf of the
@@ -70,7 +72,7 @@ as in both layouts measured, that leaves ECO B at the 10.5% target, and
 it gives back 0.43 of the 0.70 mW recovered, so it was not taken. The skew
 stays within the locked bar of 58.8 ps.
 
-## Release 1.0 (current release)
+## Release 1.0 (previous release)
 
 Release 1.0 is commit f62e483. The repository holds no tag for it. Its
 release run, run 32 of [runs/](runs/README.rst), gave SIGNOFF PASS at
@@ -95,8 +97,8 @@ bench with its bad RTL copies, and the hand-off views.
 
 ## Targets and results
 
-The figures below are those of record run 41, the release 1.1
-candidate. Timing is from
+The figures below are those of release run 42 (release 1.1, commit
+c9954fe). Timing is from
 extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
 typical only, so paths that touch the SRAMs are estimates.
 
@@ -171,8 +173,8 @@ reset simulation, the floorplan and scan check, the scan shift
 simulation, the idle power ratio, the SLVT share and the final outline,
 each with a bad input that must fail, and the bench's bad RTL copies. It
 then builds each B0 revision and signs it off the same way, with the
-equivalence job of its final netlist. The release run took 118 minutes
-on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
+equivalence job of its final netlist. The release run of release 1.1 took
+129 minutes on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
 the release bars.
 
 The project needs the installed sign-off command `signoff` (1.6d),
@@ -213,7 +215,7 @@ The weaknesses known today are these.
 - One mutant of the draw over all modules and two of the control draw
   survive on the base, within the bars (29 of 30 and 18 of 20 caught);
   ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and 18 of 20
-  (release 1.0's run and run 41 alike). Holding an ITT SRAM's chip enable on, and taking
+  (release 1.0's run and runs 41 and 42 alike). Holding an ITT SRAM's chip enable on, and taking
   the reset away from bank 2's btb0 read owner or from the FIFO head's
   hit bit, change nothing at the ports, since no response leaves before
   those registers are written again. ECO B's survivor in bit 3 of a
@@ -256,7 +258,7 @@ The weaknesses known today are these.
   check that existed before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. Its paths were ECO B's worst in release 1.0, at
-  +22.5 ps, and are +48.8 ps in run 41.
+  +22.5 ps, and are +48.8 ps in release 1.1 (run 42).
 - The APB slave starts an access on `apb_psel` and never reads
   `apb_penable`, which is listed as an unread input.
 - The IR drop is computed with the supplies fed over the block's eleven
