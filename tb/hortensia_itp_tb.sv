@@ -275,6 +275,7 @@ module hortensia_itp_tb;
   int            btb_script_accepted[2];
   btb_answer_t   btb_answers[$];
   bit            log_btb;
+  bit            btb_read_back;
   int            btb_waits_training;
   int            btb_reads_training;
   int            order_checks;
@@ -967,7 +968,8 @@ module hortensia_itp_tb;
           foreach (targets[i])
             if (targets[i] == btb_rsp_target[p])
               matched = 1'b1;
-          if (!matched)
+          // a store read-back compares its own answers with the newest content
+          if (!matched && !btb_read_back)
             fail($sformatf("btb%0d index %h accepted in cycle %0d: target %h, expected %h",
                            p, read.index, read.accepted, btb_rsp_target[p], targets[targets.size()-1]));
           if (latency < BTB_LATENCY)
@@ -1553,6 +1555,7 @@ module hortensia_itp_tb;
     btb_max_latency       = 0;
     btb_script_accepted   = '{0, 0};
     log_btb               = 1'b0;
+    btb_read_back         = 1'b0;
     btb_waits_training    = 0;
     btb_reads_training    = 0;
     order_checks          = 0;
@@ -3149,13 +3152,17 @@ module hortensia_itp_tb;
   // bank 5, raises the hysteresis of bank-5 entries and fails allocations
   // in full sets. A slot always wins the banks, so no training write may be
   // lost: afterwards every entry of the touched sets is read back and must
-  // equal the model.
+  // equal the model. The sets are also read back once filled, before any
+  // prediction or BTB read uses them, and each read-back takes the row on
+  // either side too, so that a write that lands in another row or bank is
+  // reported at the entry it changed.
 
   task automatic test_slots();
     bit [7:0]   loop_sets[$]    = '{8'h51, 8'h52, 8'h53};
     bit [7:0]   install_sets[$] = '{8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66};
     bit [7:0]   full_sets[$]    = '{8'h71, 8'h72, 8'h73};
     bit [7:0]   touched[$];
+    bit [7:0]   rows[$];
     bit [47:0]  fillers[$];
     bit [47:0]  installs[$];
     bit [47:0]  stream[$];
@@ -3174,6 +3181,11 @@ module hortensia_itp_tb;
         fillers.push_back(target_in_set(full_sets[s], {random32(), 8'(random32())}));
     train_targets(1, fillers);
     train_targets(1, fillers);
+
+    // filled sets and their neighbours before any read uses them
+    touched = {loop_sets, install_sets, full_sets};
+    rows_around(touched, rows);
+    read_sets_exactly(rows);
 
     // thread 0 loops on way 5 of the loop sets
     default_knobs();
@@ -3229,12 +3241,30 @@ module hortensia_itp_tb;
       if (content[5].target != installs[s] || content[5].hysteresis != 2'd3)
         fail($sformatf("bench: way 5 of store set %h is not the raised install", install_sets[s]));
     end
-    check_counters();
 
-    // every way of the touched sets, with nothing left to train
-    touched = {loop_sets, install_sets, full_sets};
-    read_sets_exactly(touched);
+    // The entries are read back ahead of the counters, since a misplaced
+    // write also turns later allocations into failures and would otherwise
+    // be reported only as a count.
+    read_sets_exactly(rows);
     check_counters();
+  endtask
+
+  // the given store sets and the row on either side of each, once each
+  task automatic rows_around(bit [7:0] sets[$], ref bit [7:0] rows[$]);
+    bit       listed[STORE_SETS];
+    bit [7:0] row;
+
+    rows.delete();
+    foreach (listed[r])
+      listed[r] = 1'b0;
+    foreach (sets[s])
+      for (int offset = -1; offset <= 1; offset++) begin
+        row = 8'(sets[s] + offset);
+        if (!listed[row]) begin
+          listed[row] = 1'b1;
+          rows.push_back(row);
+        end
+      end
   endtask
 
   // a straight line of branches to the given targets, on one thread
@@ -3263,8 +3293,9 @@ module hortensia_itp_tb;
     bit [2:0]   way;
 
     btb_answers.delete();
-    log_btb  = 1'b1;
-    expected = 0;
+    log_btb       = 1'b1;
+    btb_read_back = 1'b1;
+    expected      = 0;
     foreach (sets[s])
       for (int w = 0; w < STORE_WAYS; w++) begin
         btb_script[w % 2].push_back('{0, {3'(w), sets[s]}});
@@ -3273,7 +3304,8 @@ module hortensia_itp_tb;
     start = cycle;
     while (btb_answers.size() < expected && cycle - start < 2000)
       @(posedge clk);
-    log_btb = 1'b0;
+    log_btb       = 1'b0;
+    btb_read_back = 1'b0;
     if (btb_answers.size() < expected)
       fail($sformatf("bench: %0d of %0d read-back reads answered", btb_answers.size(), expected));
     foreach (btb_answers[i]) begin
