@@ -76,7 +76,16 @@ diff -ruN a/rtl/itp_update.sv b/rtl/itp_update.sv
 diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 --- a/tb/hortensia_itp_tb.sv
 +++ b/tb/hortensia_itp_tb.sv
-@@ -346,6 +346,25 @@
+@@ -235,6 +235,8 @@
+   bit [1:0]      ready_early;
+   response_log_t response_log[$];
+   bit            log_responses;
++  int            own_check_first[2];
++  int            own_check_last[2];
+ 
+   // branch unit
+   branch_t       branches[$];
+@@ -347,6 +349,25 @@
      return {high[15:0], low[31:2], 2'b00};
    endfunction
  
@@ -102,7 +111,19 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    function automatic bit random_bit();
      bit [31:0] value;
      value = random32();
-@@ -1412,7 +1431,7 @@
+@@ -849,7 +870,10 @@
+           end
+         end
+       end
+-      if (!matched)
++      // A response that the running test compares itself is left to it,
++      // so that the first failure names the rule that test is about.
++      if (!matched && !(request.position >= own_check_first[request.thread] &&
++                        request.position <= own_check_last[request.thread]))
+         fail($sformatf("thread %0d checkpoint %0d pc %h accepted in cycle %0d: response %0d/%h, allowed (hit/target)%s",
+                        request.thread, slot, request.pc, request.accepted, fetch_rsp_hit, fetch_rsp_target, allowed));
+     end
+@@ -1414,7 +1438,7 @@
    task automatic make_loop(bit thread, int count, bit [7:0] sets[$]);
      clear_program(thread);
      for (int i = 0; i < count; i++) begin
@@ -111,7 +132,16 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        program_target[thread].push_back(target_in_set(sets[i % sets.size()], {random32(), 8'(random32())}));
      end
    endtask
-@@ -1693,12 +1712,154 @@
+@@ -1538,6 +1562,8 @@
+     live_recent           = '{'{0, 0, 0}, '{0, 0, 0}};
+     last_fetch            = '{-10, -10};
+     log_responses         = 1'b0;
++    own_check_first       = '{0, 0};
++    own_check_last        = '{-1, -1};
+     drive_fetch_valid     = 1'b0;
+     drive_fetch_thread    = 1'b0;
+     drive_fetch_position  = 0;
+@@ -1696,12 +1722,167 @@
    // redirect: kills at every offset, and the lag independent of spacing
    // ----------------------------------------------------------------------
  
@@ -127,8 +157,11 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +  // which hashes the repaired history. Thread 1 then takes another first
 +  // branch and the same four after it. With equal folds of target XOR PC
 +  // but other target folds its fifth branch must hit, and with equal
-+  // target folds but other folds of target XOR PC it must miss. Bits 1:0 of
-+  // thread 1's first PC are set, since the repair ignores them.
++  // target folds but other folds of target XOR PC it must miss. The two
++  // first PCs differ by C3 in bits 47:40, with the folds evened out in bits
++  // 39:32, so a repair that left out the top byte would miss where a hit is
++  // due. Bits 1:0 of thread 1's first PC are set, since the repair ignores
++  // them.
 +  task automatic repair_insertion(bit same_repair);
 +    bit [47:0] first_pc[2];
 +    bit [47:0] first_target[2];
@@ -147,7 +180,8 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +    set                = 8'(random32());
 +    first_target[0]    = random_target(set);
 +    first_pc[1]        = random_pc();
-+    first_pc[1][47:40] = first_pc[1][47:40] ^ fold8(first_pc[1]) ^ fold8(first_pc[0]) ^ delta;
++    first_pc[1][47:40] = first_pc[0][47:40] ^ 8'hC3;
++    first_pc[1][39:32] = first_pc[1][39:32] ^ fold8(first_pc[1]) ^ fold8(first_pc[0]) ^ delta;
 +    first_pc[1][1:0]   = 2'b11;
 +    first_target[1]    = random_target(fold8(first_target[0]) ^ (same_repair ? delta : 8'h00));
 +
@@ -175,13 +209,16 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +      @(posedge clk);
 +    drain(1000);
 +    response_log.delete();
-+    log_responses = 1'b1;
-+    fetch_mode    = 3;
-+    fetch_on      = 1'b1;
++    log_responses      = 1'b1;
++    own_check_first[1] = 4;
++    own_check_last[1]  = 4;
++    fetch_mode         = 3;
++    fetch_on           = 1'b1;
 +    for (int wait_count = 0; wait_count < 2000 && !line_finished(1); wait_count++)
 +      @(posedge clk);
 +    drain(1000);
-+    log_responses = 1'b0;
++    log_responses     = 1'b0;
++    own_check_last[1] = -1;
 +
 +    found = logged_at(1, 4);
 +    if (found < 0)
@@ -200,7 +237,9 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +  // that folds to FF and a target that folds to 00, so that its repair
 +  // inserts FF where the target alone would insert 00. Branch 4 hashes the
 +  // repaired history, and the model expects it to miss there. With the
-+  // target alone inserted it would hash history zero and hit.
++  // target alone inserted it would hash history zero and hit. Bits 47:40
++  // of the PC are FF and bits 39:2 fold to 00, so a repair that left out
++  // the top byte would also insert 00.
 +  task automatic repair_every_bit();
 +    bit [47:0] first_pc;
 +    bit [47:0] first_target;
@@ -219,7 +258,8 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +      targets.push_back(random_target(set));
 +    end
 +    first_pc        = random_pc();
-+    first_pc[47:40] = first_pc[47:40] ^ fold8(first_pc) ^ 8'hFF;
++    first_pc[47:40] = 8'hFF;
++    first_pc[39:32] = first_pc[39:32] ^ fold8(first_pc) ^ 8'hFF;
 +    first_target    = random_target(8'h00);
 +
 +    // thread 0 trains the four
@@ -247,13 +287,16 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
 +      program_target[1].push_back(targets[i]);
 +    end
 +    response_log.delete();
-+    log_responses = 1'b1;
-+    fetch_mode    = 3;
-+    fetch_on      = 1'b1;
++    log_responses      = 1'b1;
++    own_check_first[1] = 4;
++    own_check_last[1]  = 4;
++    fetch_mode         = 3;
++    fetch_on           = 1'b1;
 +    for (int wait_count = 0; wait_count < 2000 && !line_finished(1); wait_count++)
 +      @(posedge clk);
 +    drain(1000);
-+    log_responses = 1'b0;
++    log_responses     = 1'b0;
++    own_check_last[1] = -1;
 +
 +    found = logged_at(1, 4);
 +    if (found < 0)
@@ -267,7 +310,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    // a path over a few branches, some of whose targets change per visit
    task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
      bit [47:0] pcs[$];
-@@ -1739,6 +1900,11 @@
+@@ -1742,6 +1923,11 @@
      bit [48:0] reference[$];
      bit [48:0] replay[$];
  
@@ -279,7 +322,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      reset_block();
      default_knobs();
  
-@@ -2049,7 +2215,9 @@
+@@ -2052,7 +2238,9 @@
    // line of branches one at a time, with targets that fold to zero so that
    // its history stays zero. Branch 0 misses in the swept tables and
    // repairs at checkpoint 0, branches 1 to 3 miss and train, and branches
@@ -290,7 +333,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic reset_entries();
      bit [47:0] pcs[$];
      bit [47:0] targets[$];
-@@ -2066,7 +2234,7 @@
+@@ -2069,7 +2257,7 @@
      for (int t = 0; t < 2; t++) begin
        pcs.delete();
        for (int i = 0; i < 4; i++)
@@ -299,7 +342,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        clear_program(t);
        program_loop[t] = 1'b0;
        for (int i = 0; i < 7; i++) begin
-@@ -2480,11 +2648,12 @@
+@@ -2483,11 +2671,12 @@
      check_counters();
    endtask
  
@@ -317,7 +360,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
      bit [47:0]    pcs[$];
      bit [47:0]    pc;
-@@ -2500,6 +2669,7 @@
+@@ -2503,6 +2692,7 @@
        pc        = random_pc();
        pc[19:11] = '0;
        pc[10:2]  = first_set + 9'(i);
