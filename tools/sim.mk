@@ -61,7 +61,8 @@ fourstate-case:
 # one bench run checks, and that run must fail. A case is named after its
 # run, then the rule (ring-limit for test=ring). The bench comes first in
 # the file list, so the cell models' timescale does not reach it.
-BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written arbitration slots
+BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written arbitration slots \
+                   slots-row slots-bank
 BENCH_CASES_DIR := build/bench-cases
 
 # The bench follows the 20-entry ring of ring-entries, which then fails
@@ -109,10 +110,10 @@ $(BENCH_CASES:%=bench-case-%): bench-case-%: tests/cases/bench/%.patch
 # for bench-cases. ECO_A and ECO_B come from flow/eco.mk, which is read
 # after this file, so they appear in recipes only, and the patched
 # sources are made once, before any case copies them.
-ECO_A_CASES := redirect-plain_target
+ECO_A_CASES := redirect-plain_target redirect-pc_high
 ECO_B_CASES := barrier_window-one_flop barrier_window-three_flops barrier_window-active_one_flop \
                barrier_window-active_three_flops barrier_window-pop_direct barrier_window-drained_flop \
-               barrier_enable-held barrier_sweep-cleared barrier_queue-dropped \
+               barrier_enable-held barrier_sweep-cleared barrier_queue-dropped barrier_queue-unwritten \
                barrier_resets-first_write barrier_resets-pending_kept barrier_resets-rst_clears
 
 .PHONY: eco-bench-cases bench-cases-eco-a bench-cases-eco-b bench-case-sources-eco-a bench-case-sources-eco-b
