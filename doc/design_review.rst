@@ -220,10 +220,17 @@ V2   medium    Predictions on bank 3 every cycle. btb1   As S2. The port that ha
 
 V3   high      A btb0 read lost bank 5 to a prediction   A slot holds all eight banks and      test=slots, part of
                and met a training slot in the next       always wins. A waiting read keeps     run conflicts+
-               cycle. The arbitration order had no       its request through it, and the       arbitration+slots
-               entry for slots, so the read could take   bound with training slots, 13
-               bank 5 and drop an install or make a      cycles, is derived (specification
-               read slot compare the wrong row.          2.5 and 2.6).
+               cycle. The arbitration order had no       its request through it, and the       arbitration+slots,
+               entry for slots, so the read could take   bound with training slots, 13         which must fail on
+               bank 5 and drop an install or make a      cycles, is derived (specification     copies whose waiting
+               read slot compare the wrong row.          2.5 and 2.6).                         reads take a slot's
+                                                                                               banks, whose writes
+                                                                                               land one row up, and
+                                                                                               whose raises and
+                                                                                               installs land in the
+                                                                                               bank of their way
+                                                                                               XOR 1 (make
+                                                                                               bench-cases)
 ===  ========  ========================================  ====================================  ======================
 
 6. Review of the 22-entry ring

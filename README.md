@@ -244,18 +244,25 @@ The weaknesses known today are these.
 - The clock-tree stage judges a structure with placement-estimated
   wires, and its port-register skew differed from the routed one by up
   to 3 ps either way, so the leaf trim is judged before routing only.
-- The store read-back of test=slots was not seen to fail on a bad input.
-  Its bad RTL copy is caught by the per-read target check instead.
+- The bad RTL copy `slots`, in which waiting BTB reads take a slot's
+  banks, loses no write, because the slot still addresses its own row.
+  It is caught by the per-read target check and not by the store
+  read-back, which fails first on the copies `slots-row` and
+  `slots-bank`. Both of those fail at the read-back of the filled sets.
+  The read-back after the training beside waiting reads is not seen to
+  fail first on any listed copy.
 - The barrier window is exact in simulation, where a synchronizer never
   resolves late and the bench's clk and pclk edges never coincide. The
   guard that allows either value when they do coincide is never
   exercised. ACTIVE is checked at clk resolution on four timed drains,
   and after rst_n only against the 8-cycle bound. The ECO A check
-  catches a copy that inserts the target alone, but a copy that dropped
-  only PC bits 47:40 was not tried against it. The bad copy for queued
-  training writes also loses a credit, so its first failures are drain
-  time-outs, and the copy that clears BARRIER on rst_n is caught by a
-  check that existed before.
+  fails first on a copy that inserts the target alone and on one that
+  leaves out PC bits 47:40. The first bad copy for queued training
+  writes (`barrier_queue-dropped`) also loses a credit, so its first
+  failures are drain time-outs. The copy `barrier_queue-unwritten`
+  keeps the credits and fails first on the barrier check. The copy
+  that clears BARRIER on rst_n is caught by a check that existed
+  before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
   a boundary register. Its paths were ECO B's worst in release 1.0, at
   +22.5 ps, and are +48.8 ps in release 1.1 (run 42).
