@@ -632,6 +632,7 @@ module hortensia_itp_tb;
     if (credits_after_reset > 0 && credits_after_reset < CREDITS && !upd_credit)
       fail($sformatf("initial credits interrupted after %0d", credits_after_reset));
 
+    check_held_outputs(0);
     check_fetch_response();
 
     // fetch acceptance
@@ -692,6 +693,7 @@ module hortensia_itp_tb;
 
   task automatic check_in_reset();
     if (!rst_seen) begin
+      check_held_outputs(-1);
       rst_seen         = 1'b1;
       rst_first_sample = cycle;
       clear_traffic();
@@ -702,6 +704,7 @@ module hortensia_itp_tb;
       return;
     end
     // the first edge after assertion resets the synchronous flops
+    check_held_outputs(cycle - rst_first_sample);
     if (cycle > rst_first_sample) begin
       if (fetch_req_ready !== 2'b00 || btb_req_ready !== 2'b00)
         fail($sformatf("ready high while rst_n is asserted (fetch %b, btb %b)", fetch_req_ready, btb_req_ready));
@@ -1323,6 +1326,222 @@ module hortensia_itp_tb;
     wait_cycles(6);
     model.enable_end_change(value);
     update_on = updates_were_on;
+  endtask
+
+  // ======================================================================
+  // APB timing at the port
+  // ======================================================================
+
+  // Every access is timed from the port, one pclk edge at a time, against
+  // the handshake rule of the interface. Port values are taken 10 ps before
+  // each edge. clk edges fall on even and pclk edges on odd picoseconds, so
+  // the two never meet. Accesses that meet rst_n are not timed.
+
+  real clk_rise_ns[$];
+  real handshake_raise_ns = -1.0;
+  real handshake_drop_ns  = -1.0;
+  int  apb_timed;
+
+  initial begin
+    wait (started);
+    forever begin
+      @(posedge clk);
+      clk_rise_ns.push_back($realtime);
+      if (clk_rise_ns.size() > 256)
+        void'(clk_rise_ns.pop_front());
+    end
+  end
+
+  // the count-th clk edge after a time, negative until it has come
+  function automatic real clk_edge_after(real from_ns, int count);
+    foreach (clk_rise_ns[i])
+      if (clk_rise_ns[i] > from_ns)
+        return (i + count - 1 < clk_rise_ns.size()) ? clk_rise_ns[i + count - 1] : -1.0;
+    return -1.0;
+  endfunction
+
+  // The acknowledge rises at the fourth clk edge after the request and
+  // falls at the third after the request drops.
+  function automatic bit acknowledge_at(real at_ns);
+    real rise_ns;
+    real fall_ns;
+    if (handshake_raise_ns < 0.0)
+      return 1'b0;
+    rise_ns = clk_edge_after(handshake_raise_ns, 4);
+    if (rise_ns < 0.0 || at_ns <= rise_ns)
+      return 1'b0;
+    if (handshake_drop_ns < 0.0)
+      return 1'b1;
+    fall_ns = clk_edge_after(handshake_drop_ns, 3);
+    return fall_ns < 0.0 || at_ns <= fall_ns;
+  endfunction
+
+  initial begin
+    real       edge_ns[3];
+    int        edge_index;
+    int        released;
+    int        quiet;
+    bit        sampled;
+    bit        psel_now;
+    bit        pready_now;
+    bit        pwrite_now;
+    bit        presetn_now;
+    bit        rst_now;
+    bit [11:0] paddr_now;
+    bit [2:0]  pprot_now;
+    bit        busy;
+    bit        remote;
+    bit        raised;
+    bit        timed;
+    bit        refused;
+    int        started_at;
+    int        expected;
+    real       fourth_ns;
+    bit [9:0]  word;
+    bit [11:0] address;
+
+    wait (started);
+    forever begin
+      @(posedge pclk);
+      edge_index++;
+      edge_ns[2] = edge_ns[1];
+      edge_ns[1] = edge_ns[0];
+      edge_ns[0] = $realtime;
+
+      if (sampled && edge_index > 3) begin
+        released = presetn_now ? released + 1 : 0;
+        quiet    = rst_now ? quiet + 1 : 0;
+        if (!rst_now) begin
+          timed              = 1'b0;
+          handshake_raise_ns = -1.0;
+        end
+
+        // slave flops held by the presetn synchronizer
+        if (released < 3) begin
+          if (busy && raised && handshake_drop_ns < 0.0)
+            handshake_drop_ns = edge_ns[0];
+          busy = 1'b0;
+        end else if (busy && pready_now) begin
+          if (timed && edge_index - 1 != expected)
+            fail($sformatf("APB access to %h: apb_pready rose %0d pclk edges after its start, expected %0d",
+                           address, edge_index - 1 - started_at, expected - started_at));
+          if (timed)
+            apb_timed++;
+          if (raised)
+            handshake_drop_ns = edge_ns[1];
+          busy = 1'b0;
+        end else if (busy && remote) begin
+          if (!raised && !acknowledge_at(edge_ns[2])) begin
+            raised             = 1'b1;
+            handshake_raise_ns = edge_ns[0];
+            handshake_drop_ns  = -1.0;
+          end
+          fourth_ns = raised ? clk_edge_after(handshake_raise_ns, 4) : -1.0;
+          if (expected < 0 && fourth_ns > 0.0 && edge_ns[0] > fourth_ns)
+            expected = edge_index + 2;
+        end
+
+        // start on psel
+        if (released >= 3 && !busy && psel_now && !pready_now) begin
+          address    = paddr_now;
+          word       = paddr_now[11:2];
+          busy       = 1'b1;
+          raised     = 1'b0;
+          started_at = edge_index;
+          expected   = -1;
+          timed      = quiet >= 4;
+          refused    = !(word <= 10'd9) || (pwrite_now && !pprot_now[0]);
+          remote     = !refused && word != 10'd0 && word != 10'd2;
+          if (!remote) begin
+            expected = edge_index;
+          end else if (!acknowledge_at(edge_ns[2])) begin
+            raised             = 1'b1;
+            handshake_raise_ns = edge_ns[0];
+            handshake_drop_ns  = -1.0;
+          end
+        end
+      end
+
+      #(pclk_period_ns - 0.01);
+      sampled     = 1'b1;
+      psel_now    = apb_psel === 1'b1;
+      pready_now  = apb_pready === 1'b1;
+      pwrite_now  = apb_pwrite === 1'b1;
+      presetn_now = presetn === 1'b1;
+      rst_now     = rst_n === 1'b1;
+      paddr_now   = apb_paddr;
+      pprot_now   = apb_pprot;
+    end
+  end
+
+  // ======================================================================
+  // Response outputs between responses
+  // ======================================================================
+
+  // The fetch response fields keep the last response until the next one,
+  // and rst_n clears fetch_rsp_hit from its first clk edge. A BTB target
+  // keeps the last response's, and is zero from the second clk edge of
+  // rst_n until the next response.
+
+  bit             fetch_last_known;
+  bit             fetch_last_hit;
+  bit [47:0]      fetch_last_target;
+  bit [4:0]       fetch_last_ckpt;
+  bit [1:0]       btb_last_known;
+  bit [1:0][47:0] btb_last_target;
+
+  // A reset_edges of -1 marks the cycle in which rst_n is first seen low,
+  // whose response is taken but whose fields may already be cleared.
+  task automatic check_held_outputs(int reset_edges);
+    if (reset_edges < 0) begin
+      if (fetch_rsp_valid === 1'b1) begin
+        fetch_last_known  = 1'b1;
+        fetch_last_hit    = fetch_rsp_hit;
+        fetch_last_target = fetch_rsp_target;
+        fetch_last_ckpt   = fetch_rsp_ckpt;
+      end
+      for (int p = 0; p < 2; p++)
+        if (btb_rsp_valid[p] === 1'b1) begin
+          btb_last_known[p]  = 1'b1;
+          btb_last_target[p] = btb_rsp_target[p];
+        end
+      return;
+    end
+    if (reset_edges >= 1) begin
+      if (fetch_rsp_hit !== 1'b0)
+        fail("fetch_rsp_hit not low while rst_n is asserted");
+      fetch_last_hit = 1'b0;
+    end
+    if (fetch_rsp_valid === 1'b1 && reset_edges == 0) begin
+      fetch_last_known  = 1'b1;
+      fetch_last_hit    = fetch_rsp_hit;
+      fetch_last_target = fetch_rsp_target;
+      fetch_last_ckpt   = fetch_rsp_ckpt;
+    end else if (fetch_last_known) begin
+      if (fetch_rsp_hit !== fetch_last_hit || fetch_rsp_target !== fetch_last_target ||
+          fetch_rsp_ckpt !== fetch_last_ckpt)
+        fail($sformatf("fetch response fields %0d/%h/%0d between responses, expected %0d/%h/%0d",
+                       fetch_rsp_hit, fetch_rsp_target, fetch_rsp_ckpt,
+                       fetch_last_hit, fetch_last_target, fetch_last_ckpt));
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      if (reset_edges == 1) begin
+        btb_last_known[p] = 1'b0;
+        continue;
+      end
+      if (reset_edges >= 2) begin
+        btb_last_known[p]  = 1'b1;
+        btb_last_target[p] = '0;
+      end
+      if (btb_rsp_valid[p] === 1'b1 && reset_edges == 0) begin
+        btb_last_known[p]  = 1'b1;
+        btb_last_target[p] = btb_rsp_target[p];
+      end else if (btb_last_known[p] && btb_rsp_target[p] !== btb_last_target[p]) begin
+        fail($sformatf("btb%0d_rsp_target %h between responses, expected %h",
+                       p, btb_rsp_target[p], btb_last_target[p]));
+      end
+    end
   endtask
 
   // ======================================================================
@@ -2256,6 +2475,30 @@ module hortensia_itp_tb;
     drain(1000);
     check_counters();
 
+    // ITT sets 0x0AB and 0x1AB share a row address in the two SRAMs. A
+    // tag trained in one set must still miss in the other, both ways.
+    reset_block();
+    default_knobs();
+    clear_program(0);
+    program_loop[0] = 1'b0;
+    pc              = random_pc();
+    for (int i = 0; i < 4; i++) begin
+      if (i == 2)
+        pc[37:20] = ~pc[37:20];
+      pc[19:11] = pc[10:2] ^ ((i == 1 || i == 2) ? 9'h1AB : 9'h0AB);
+      program_pc[0].push_back(pc);
+      program_target[0].push_back(target_in_set(8'(i), {random32(), 8'(random32())}));
+    end
+    report_correct = 1'b1;
+    fetch_mode     = 2;
+    fetch_gap[0]   = 60;
+    fetch_on       = 1'b1;
+    wait_cycles(300);
+    drain(1000);
+    if (model.predictions != 4)
+      fail($sformatf("bench: %0d of 4 predictions on the shared ITT rows", model.predictions));
+    check_counters();
+
     fill_two_sets();
   endtask
 
@@ -2741,6 +2984,18 @@ module hortensia_itp_tb;
     rst_n = 1'b1;
   endtask
 
+  // The reset then lands on a read of one of the rows, which the bank
+  // grants in the cycle before the reset's first clk edge.
+  task automatic wait_btb_accept(bit port, bit [7:0] rows[$]);
+    int start;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.85);
+    end while (!(btb_req_valid[port] && btb_req_ready[port] && btb_req_index[port][7:0] inside {rows}) &&
+               cycle - start < 200);
+  endtask
+
   task automatic test_resets();
     bit [7:0]  sets[$] = '{8'h99, 8'h66};
     bit [31:0] value;
@@ -2781,6 +3036,9 @@ module hortensia_itp_tb;
     wait_cycles(600);
     write_enable(1'b0);
     wait_cycles(100);
+    btb_banks[0] = 8'h04;
+    btb_rows     = sets;
+    wait_btb_accept(0, sets);
     drive_in_reset = 1'b1;
     assert_rst_n(20);
     apb_access(1'b0, REG_STATUS, '0, 4'b0000, 3'b001);
@@ -3337,6 +3595,30 @@ module hortensia_itp_tb;
       fail($sformatf("%s: %0d wait states, expected %0d to %0d", what, apb_waits, waits_min, waits_max));
   endtask
 
+  // Reads of clk registers with clk at 3.204 ns, where the fourth clk edge
+  // of a handshake falls after the next pclk edge in most phases. The
+  // period changes late in a cycle, after the clock has fallen, so every
+  // cycle has one period.
+  task automatic clk_register_reads_slow();
+    real normal_ns;
+    int  timed_before;
+
+    normal_ns    = period_ns;
+    timed_before = apb_timed;
+    @(posedge clk);
+    #(period_ns * 0.9);
+    period_ns = 3.204;
+    for (bit [11:0] address = REG_STATUS; address <= REG_DROPPED; address += 4)
+      check_register(address, address == REG_STATUS ? {30'b0, model.update_error, 1'b0} : 32'h0,
+                     $sformatf("register %h with clk at 3.204 ns", address));
+    @(posedge clk);
+    #(period_ns * 0.9);
+    period_ns = normal_ns;
+    wait_cycles(4);
+    if (apb_timed - timed_before != 7)
+      fail($sformatf("%0d of 7 reads with the slow clk timed", apb_timed - timed_before));
+  endtask
+
   task automatic test_apb();
     bit [31:0] value;
     bit        busy_seen;
@@ -3434,6 +3716,7 @@ module hortensia_itp_tb;
     rst_n = 1'b1;
     wait_for_credits(400);
     check_counters();
+    clk_register_reads_slow();
 
     // traffic with APB reads alongside
     make_loop(0, 5, '{8'h31, 8'h32});
