@@ -215,6 +215,11 @@ leave in the order of acceptance, across both threads. The FIFO holds
 eight responses, and ``fetch_req_ready`` is lowered so that it never
 overflows.
 
+While ``fetch_rsp_valid`` is low, ``fetch_rsp_hit``, ``fetch_rsp_target``
+and ``fetch_rsp_ckpt`` hold the values of the last cycle in which it was
+high. ``rst_n`` changes only ``fetch_rsp_hit`` of the three (section
+7.1). Before the first response after power-up the fields are undefined.
+
 4.2 Checkpoints
 ---------------
 
@@ -341,7 +346,9 @@ enable cleared in ``clk`` finishes its write slot.
 
 A read accepted in cycle A without a bank conflict gives
 ``btbN_rsp_valid`` in cycle A+3, with the target field of entry
-``btbN_req_index``.
+``btbN_req_index``. While ``btbN_rsp_valid`` is low, ``btbN_rsp_target``
+holds the target of the port's last response, except after ``rst_n``
+(section 7.1).
 
 6.2 Bank conflicts
 ------------------
@@ -403,7 +410,12 @@ content.
 
 While ``rst_n`` is low, every ready, ``fetch_rsp_valid``,
 ``btbN_rsp_valid`` and ``upd_credit`` is low, and ``upd_valid`` is
-ignored. The release passes through a two-flop synchronizer. The block
+ignored. From the first ``clk`` edge after ``rst_n`` falls,
+``fetch_rsp_hit`` is low until the next response, and ``fetch_rsp_target``
+and ``fetch_rsp_ckpt`` keep their values. At that edge
+``btbN_rsp_target`` can take the target of a read that the reset
+cancels, and from the second edge it is zero until the port's next
+response. The release passes through a two-flop synchronizer. The block
 then writes zero to every row of all ten SRAMs in 256 cycles, with fetch
 and BTB ready low and no credits returned, and then returns 16 credits,
 one per cycle. Histories are zero, rings empty, the queue empty, and
@@ -459,12 +471,39 @@ ended with ``apb_pslverr``.
 
 An error ends the access in its first access cycle and reads zero.
 ``apb_prdata`` is zero in every response but a successful read. Only
-byte 0 of a write is used. A ``clk`` register access waits three to four
-``pclk`` cycles at 850 and 100 MHz, and the first after ``presetn`` two
-more. Writes to counters, and in revision A0 to BARRIER, are ignored
-without an error. A
-drop and a write-1-to-clear of UPDATE_ERROR in one cycle leave the bit
-set. An event is counted two ``clk`` edges after its cycle.
+byte 0 of a write is used. Writes to counters, and in revision A0 to
+BARRIER, are ignored without an error. A drop and a write-1-to-clear of
+UPDATE_ERROR in one cycle leave the bit set. An event is counted two
+``clk`` edges after its cycle.
+
+The APB slave starts an access at the ``pclk`` edge that ends its setup
+phase, or at the third ``pclk`` edge after ``presetn`` rises if that is
+later. An access to a ``pclk`` register, and an access that ends in an
+error, raises ``apb_pready`` at that edge. An access to a ``clk``
+register raises its request there, or after ``presetn`` at the first
+later edge at which the acknowledge of the previous handshake is seen
+low. The edges of the handshake are given below, counted from the edge
+that raises or drops the request.
+
+================================ =============================================
+Event                            Edge
+================================ =============================================
+request taken in ``clk``         second ``clk`` edge after the request rises
+acknowledge rises                fourth ``clk`` edge after the request rises
+``apb_pready`` rises             third ``pclk`` edge after the acknowledge rises
+acknowledge falls                third ``clk`` edge after the request drops
+acknowledge seen low in ``pclk`` second ``pclk`` edge after it falls
+================================ =============================================
+
+The request drops at the edge that raises ``apb_pready``. These edges
+hold at any ratio of the two clock frequencies. At 850 and 100 MHz the
+fourth ``clk`` edge always comes before the next ``pclk`` edge, so an
+access to a ``clk`` register has exactly three wait states, and one
+more for each edge by which its start waits for ``presetn``. A
+synchronizer flop whose input changes close to its edge can take the
+change one edge later. At 850 and 100 MHz that never moves
+``apb_pready``, because the acknowledge rises 3.5 to 6 ns after the
+``pclk`` edge that raised the request.
 
 8.2 Register map
 ----------------
