@@ -62,7 +62,7 @@ fourstate-case:
 # run, then the rule (ring-limit for test=ring). The bench comes first in
 # the file list, so the cell models' timescale does not reach it.
 BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written arbitration slots \
-                   slots-row slots-bank
+                   slots-row slots-bank apb-acknowledge training-itt_rows resets-btb_target resets-rsp_hit
 BENCH_CASES_DIR := build/bench-cases
 
 # The bench follows the 20-entry ring of ring-entries, which then fails
@@ -114,7 +114,8 @@ ECO_A_CASES := redirect-plain_target redirect-pc_high
 ECO_B_CASES := barrier_window-one_flop barrier_window-three_flops barrier_window-active_one_flop \
                barrier_window-active_three_flops barrier_window-pop_direct barrier_window-drained_flop \
                barrier_enable-held barrier_sweep-cleared barrier_queue-dropped barrier_queue-unwritten \
-               barrier_resets-first_write barrier_resets-pending_kept barrier_resets-rst_clears
+               barrier_resets-first_write barrier_resets-pending_kept barrier_resets-rst_clears \
+               barrier-count_eight
 
 .PHONY: eco-bench-cases bench-cases-eco-a bench-cases-eco-b bench-case-sources-eco-a bench-case-sources-eco-b
 eco-bench-cases: bench-cases-eco-a bench-cases-eco-b
