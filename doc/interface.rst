@@ -478,22 +478,22 @@ UPDATE_ERROR in one cycle leave the bit set. An event is counted two
 
 The APB slave starts an access at the ``pclk`` edge that ends its setup
 phase, or at the third ``pclk`` edge after ``presetn`` rises if that is
-later. An access to a ``pclk`` register, and an access that ends in an
-error, raises ``apb_pready`` at that edge. An access to a ``clk``
+later. An access to a ``pclk`` register, and an access that is refused
+at its start, raises ``apb_pready`` at that edge. An access to a ``clk``
 register raises its request there, or after ``presetn`` at the first
 later edge at which the acknowledge of the previous handshake is seen
 low. The edges of the handshake are given below, counted from the edge
 that raises or drops the request.
 
-================================ =============================================
+================================ ===============================================
 Event                            Edge
-================================ =============================================
+================================ ===============================================
 request taken in ``clk``         second ``clk`` edge after the request rises
 acknowledge rises                fourth ``clk`` edge after the request rises
 ``apb_pready`` rises             third ``pclk`` edge after the acknowledge rises
 acknowledge falls                third ``clk`` edge after the request drops
 acknowledge seen low in ``pclk`` second ``pclk`` edge after it falls
-================================ =============================================
+================================ ===============================================
 
 The request drops at the edge that raises ``apb_pready``. These edges
 hold at any ratio of the two clock frequencies. At 850 and 100 MHz the
