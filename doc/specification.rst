@@ -511,7 +511,10 @@ domain at the west edge. Registers in clk are reached through a
 four-phase request and acknowledge handshake. The pclk side holds
 address, write data and direction while its request is high, and the
 clk side holds read data until the request falls, so only request and
-acknowledge need synchronizers. The crossings are listed below.
+acknowledge need synchronizers. The acknowledge rises at the clk edge
+that captures the read data, so the data has settled two pclk edges
+before the pclk side takes it, at any ratio of the two clocks. The
+crossings are listed below.
 
 =========================== ======= ======= ===============================
 Signal                      From    To      Scheme
