@@ -118,6 +118,7 @@ module hortensia_itp_tb;
     int        lo;
     int        hi;
     bit        killed;
+    int        killed_in;
     bit        discard;
     bit        enable_known;
     bit        enable_value;
@@ -151,6 +152,7 @@ module hortensia_itp_tb;
     int        start;
     bit        training;
     bit        late;
+    bit        bubble;
   } btb_read_t;
 
   typedef struct {
@@ -267,8 +269,6 @@ module hortensia_itp_tb;
   bit [7:0]      btb_banks[2];
   bit [7:0]      btb_rows[$];
   bit [1:0]      btb_ready_early;
-  int            btb_low_cycles_to_explain[2][$];
-  int            btb_ready_unexplained[2];
   int            last_btb_delay;
   int            btb_max_latency;
   btb_order_t    btb_script[2][$];
@@ -289,6 +289,40 @@ module hortensia_itp_tb;
   bit            f3_any[64];
   int            f3_count[64];
   bit [10:0]     f3_index[64][4];
+
+  // BTB ready prediction, one record per cycle
+  localparam int READY_RING   = 256;
+  localparam int READY_NORMAL = 0;
+  localparam int READY_HELD   = 1;
+  localparam int READY_FREE   = 2;
+  localparam int UNKNOWN      = 2;
+  int            ready_tag[READY_RING];
+  bit [1:0]      ready_seen[READY_RING];
+  int            ready_rule[READY_RING];
+  bit [1:0]      btb_presented[READY_RING];
+  bit [1:0]      btb_waiting[READY_RING];
+  bit [1:0]      btb_won[READY_RING];
+  bit [2:0]      btb_bank[READY_RING][2];
+  bit            f3_known[READY_RING];
+  bit [8:0]      f3_banks[READY_RING];
+  int            slot_next_seen[READY_RING];
+  int            issue_state[READY_RING];
+  int            table_at_f0[READY_RING];
+  int            bubble_requests[READY_RING];
+  int            bubbles_pending;
+  int            ready_next;
+  int            ready_judged;
+  int            ready_either;
+  int            ready_skipped;
+  int            rst_fall_cycle;
+  int            live_busiest[2];
+  int            last_fetch_accept;
+  int            last_btb_answer;
+  int            sweep_phase;
+  int            sweep_from;
+  int            sweep_acked;
+  int            sweep_start_min;
+  int            sweep_start_max;
 
   // credit inference history
   localparam int TRAIN_BOUND        = 160;
@@ -386,6 +420,9 @@ module hortensia_itp_tb;
   // ======================================================================
   // Cycle process
   // ======================================================================
+
+  always @(negedge rst_n)
+    rst_fall_cycle = cycle;
 
   // Inputs change 20% into the cycle and outputs are sampled at 80%, so
   // no simulator sees a race with the clock edge.
@@ -594,7 +631,9 @@ module hortensia_itp_tb;
 
     // rst_n
     if (rst_n !== 1'b1) begin
+      ready_sample();
       check_in_reset();
+      ready_judge(cycle);
       return;
     end
     if (rst_seen) begin
@@ -602,6 +641,7 @@ module hortensia_itp_tb;
       release_cycle = cycle;
       sweep_done    = 1'b0;
     end
+    ready_sample();
 
     // ready from registers
     if (fetch_req_ready !== ready_early)
@@ -680,6 +720,9 @@ module hortensia_itp_tb;
     if (log_stalls && fetch_req_ready == 2'b00)
       stall_cycles.push_back(cycle);
     check_ready_liveness();
+    ready_fetch_view();
+    ready_schedule();
+    ready_judge(cycle - 2);
     model.threads[0].step_head();
     model.threads[1].step_head();
     detect_sweep();
@@ -758,6 +801,7 @@ module hortensia_itp_tb;
     request.lo           = entries_done_by(8);
     request.hi           = model.entries - 1;
     request.killed       = 1'b0;
+    request.killed_in    = -1;
     request.discard      = !(drive_fetch_valid && drive_fetch_thread == thread);
     request.enable_known = !model.enable_changing;
     request.enable_value = model.enable;
@@ -777,6 +821,8 @@ module hortensia_itp_tb;
       max_outstanding = fetch_queue.size();
     f3_filled[(cycle + 3) & 63] = 1'b0;
     f3_cycle[(cycle + 3) & 63]  = cycle + 3;
+    f3_known[ring_index(cycle + 3)] = 1'b0;
+    last_fetch_accept = cycle;
     if (window_on)
       window_predictions++;
   endtask
@@ -860,6 +906,7 @@ module hortensia_itp_tb;
 
     model.respond(request.thread, request.serial, request.epoch, request.killed, fetch_rsp_hit,
                   fetch_rsp_target, lagged_history, may_skip, may_queue);
+    note_prediction(request);
 
     if (window_on && cycle - request.accepted > window_fetch_latency)
       window_fetch_latency = cycle - request.accepted;
@@ -912,8 +959,11 @@ module hortensia_itp_tb;
       if (fetch_queue[i].thread == thread) begin
         if (cycle - fetch_queue[i].accepted <= 4)
           kill_offsets[cycle - fetch_queue[i].accepted]++;
-        if (fetch_queue[i].accepted >= cycle - 3)
+        if (fetch_queue[i].accepted >= cycle - 3) begin
+          if (!fetch_queue[i].killed)
+            fetch_queue[i].killed_in = cycle;
           fetch_queue[i].killed = 1'b1;
+        end
       end
 
     // everything younger is off the path, and fetch restarts behind it
@@ -958,6 +1008,7 @@ module hortensia_itp_tb;
     int           bound;
 
     training = model.pending.size() > 0 || model.invalidate_pending;
+    ready_presentations();
 
     for (int p = 0; p < 2; p++) begin
       if (btb_rsp_valid[p]) begin
@@ -966,6 +1017,7 @@ module hortensia_itp_tb;
         end else begin
           read    = btb_queue[p].pop_front();
           latency = cycle - read.accepted;
+          last_btb_answer = cycle;
           model.tables.read_store(read.index, read.lo, model.entries - 1, targets, unknown);
           matched = unknown;
           foreach (targets[i])
@@ -1041,6 +1093,7 @@ module hortensia_itp_tb;
         read.start    = cycle + 1;
         read.training = training;
         read.late     = 1'b0;
+        read.bubble   = 1'b0;
         btb_queue[p].push_back(read);
         if (btb_script[p].size() > 0) begin
           void'(btb_script[p].pop_front());
@@ -1163,18 +1216,12 @@ module hortensia_itp_tb;
       for (int k = 1; k < 3; k++)
         if (live_recent[t][k] > busiest[t])
           busiest[t] = live_recent[t][k];
+      live_busiest[t] = busiest[t];
     end
 
-    explain_btb_ready();
     quiet = quiet_tables();
-    if (!quiet) begin
-      btb_low_cycles_to_explain[0].delete();
-      btb_low_cycles_to_explain[1].delete();
+    if (!quiet)
       return;
-    end
-    for (int p = 0; p < 2; p++)
-      if (!btb_req_ready[p])
-        btb_low_cycles_to_explain[p].push_back(cycle);
 
     // a BTB bubble takes a fetch cycle
     if (cycle - last_btb_delay <= 12)
@@ -1195,23 +1242,343 @@ module hortensia_itp_tb;
       end
   endtask
 
-  // A port holds ready low while a read of its own waits for the bank.
-  // The specification lists no case in which BTB ready must be high, so
-  // other low cycles are only counted.
-  task automatic explain_btb_ready();
-    int  low;
-    bit  explained;
-    for (int p = 0; p < 2; p++)
-      while (btb_low_cycles_to_explain[p].size() > 0 && btb_low_cycles_to_explain[p][0] < cycle - 12) begin
-        low       = btb_low_cycles_to_explain[p].pop_front();
-        explained = 1'b0;
-        for (int i = 0; i < btb_history[p].size(); i++)
-          if (btb_history[p][i].start <= low && btb_history[p][i].grant >= low &&
-              btb_history[p][i].grant > btb_history[p][i].start)
-            explained = 1'b1;
-        if (!explained)
-          btb_ready_unexplained[p]++;
+  // ----------------------------------------------------------------------
+  // BTB ready, predicted in every cycle
+  // ----------------------------------------------------------------------
+
+  // Ready in cycle X is set at the edge that starts it, from cycle X-1. A
+  // loss shows two cycles late as a missing response, and the prediction
+  // in F3 only when its own response leaves, so cycle X is judged once
+  // both are known. Table slots at F0 are read off fetch_req_ready.
+
+  function automatic int ring_index(int at);
+    return ((at % READY_RING) + READY_RING) % READY_RING;
+  endfunction
+
+  function automatic bit ready_open_at(int at);
+    return ready_tag[ring_index(at)] == at;
+  endfunction
+
+  task automatic ready_open(int at);
+    int i;
+    i = ring_index(at);
+    if (ready_tag[i] == at)
+      return;
+    ready_tag[i]       = at;
+    ready_seen[i]      = 2'b00;
+    ready_rule[i]      = READY_FREE;
+    btb_presented[i]   = 2'b00;
+    btb_waiting[i]     = 2'b00;
+    btb_won[i]         = 2'b00;
+    btb_bank[i]        = '{3'd0, 3'd0};
+    f3_known[i]        = 1'b1;
+    f3_banks[i]        = 9'h100;
+    slot_next_seen[i]  = UNKNOWN;
+    issue_state[i]     = 0;
+    table_at_f0[i]     = 0;
+    bubble_requests[i] = 0;
+  endtask
+
+  task automatic ready_clear();
+    for (int i = 0; i < READY_RING; i++)
+      ready_tag[i] = -1000;
+    for (int k = -8; k <= 3; k++)
+      ready_open(cycle + k);
+    bubbles_pending = 0;
+    ready_next      = cycle;
+    sweep_phase     = 0;
+  endtask
+
+  // sample of this cycle, with the rule that holds it
+  task automatic ready_sample();
+    int i;
+    int rule;
+
+    ready_open(cycle + 3);
+    i = ring_index(cycle);
+    ready_seen[i] = btb_req_ready;
+
+    // rst_n: a fall after this cycle's edge leaves the flops as they were
+    if (rst_n !== 1'b1) begin
+      if (!rst_seen) begin
+        ready_judge(cycle - 3);
+        ready_skipped += 2 * (cycle - ready_next);
+        ready_clear();
       end
+      ready_rule[i] = (!rst_seen && rst_fall_cycle == cycle) ? READY_FREE : READY_HELD;
+      if (ready_rule[i] == READY_FREE)
+        ready_skipped += 2;
+      issue_state[i]  = 0;
+      bubbles_pending = 0;
+      return;
+    end
+
+    // the command of an INVALIDATE crosses in some cycle of its APB write
+    if (sweep_phase == 0 && model.invalidate_pending) begin
+      sweep_phase = 1;
+      sweep_from  = cycle;
+    end
+    if (sweep_phase == 1 && model.invalidate_seen) begin
+      sweep_phase     = 2;
+      sweep_acked     = cycle;
+      sweep_start_min = -1;
+    end
+    if (sweep_phase == 2 && sweep_start_min < 0 && cycle > sweep_acked &&
+        btb_queue[0].size() == 0 && btb_queue[1].size() == 0) begin
+      sweep_start_min = sweep_from + 1;
+      if (last_fetch_accept + 5 > sweep_start_min)
+        sweep_start_min = last_fetch_accept + 5;
+      if (last_btb_answer > sweep_start_min)
+        sweep_start_min = last_btb_answer;
+      for (int k = sweep_from - 12; k < sweep_from; k++)
+        if (ready_open_at(k) && issue_state[ring_index(k)] == 1 && k + 10 > sweep_start_min)
+          sweep_start_min = k + 10;
+      sweep_start_max = (sweep_acked + 10 > sweep_start_min) ? sweep_acked + 10 : sweep_start_min;
+    end
+
+    rule = READY_NORMAL;
+    if (cycle - release_cycle < SYNC_CYCLES + SWEEP_CYCLES)
+      rule = READY_HELD;
+    else if (sweep_phase == 1)
+      rule = READY_FREE;
+    else if (sweep_phase == 2) begin
+      if (sweep_start_min < 0 || cycle <= sweep_start_min + SWEEP_CYCLES)
+        rule = READY_HELD;
+      else if (cycle <= sweep_start_max + SWEEP_CYCLES + 1)
+        rule = READY_FREE;
+      else
+        sweep_phase = 0;
+    end
+    ready_rule[i] = rule;
+    if (rule == READY_FREE)
+      ready_skipped += 2;
+  endtask
+
+  // Reads at the banks two cycles ago, with their bubbles: a read asks for
+  // one at its second loss, and a read queued behind it one cycle later.
+  task automatic ready_presentations();
+    int        at;
+    int        i;
+    btb_read_t read;
+    bit        first;
+
+    at = cycle - 2;
+    i  = ring_index(at);
+    if (!ready_open_at(at))
+      return;
+    for (int p = 0; p < 2; p++) begin
+      if (btb_queue[p].size() == 0 || btb_queue[p][0].start > at)
+        continue;
+      read = btb_queue[p][0];
+      btb_presented[i][p] = 1'b1;
+      btb_waiting[i][p]   = read.start < at;
+      btb_won[i][p]       = btb_rsp_valid[p];
+      btb_bank[i][p]      = read.index[10:8];
+      first = read.start < at && !btb_rsp_valid[p] && !read.bubble;
+      if (!first)
+        continue;
+      btb_queue[p][0].bubble = 1'b1;
+      bubble_requests[i]++;
+      if (btb_queue[p].size() > 1 && btb_queue[p][1].accepted < at && !btb_queue[p][1].bubble) begin
+        btb_queue[p][1].bubble = 1'b1;
+        bubble_requests[ring_index(at + 1)]++;
+      end
+    end
+  endtask
+
+  // The F2 compare of a request, which the port ready of its F3 cycle
+  // foresees. A repair seen in F1 clears it, a later one does not, and a
+  // forced miss does not either.
+  task automatic note_prediction(request_t request);
+    outcome_t  outcomes[$];
+    bit        unknown;
+    bit [95:0] lagged_history;
+    bit [8:0]  all_banks;
+    bit [8:0]  matching;
+    store_set_t contents[$];
+    int        i;
+
+    i = ring_index(request.accepted + 3);
+    if (!ready_open_at(request.accepted + 3))
+      return;
+    f3_known[i] = 1'b1;
+    if (request.killed && request.killed_in == request.accepted) begin
+      f3_banks[i] = 9'h100;
+      return;
+    end
+    model.expect_prediction(request.thread, request.serial, request.epoch, request.pc,
+                            request.lo, request.hi, request.enable_value, outcomes, unknown, lagged_history);
+    if (!request.enable_known)
+      outcomes.push_back('{default: '0});
+
+    // rows that the model cannot follow: a response shows the way of its
+    // target, which the store holds once
+    if (unknown) begin
+      f3_banks[i] = 9'h1FF;
+      if (request.killed)
+        return;
+      if (!fetch_rsp_hit) begin
+        f3_banks[i] = 9'h100;
+        return;
+      end
+      model.tables.store_window(fold8(fetch_rsp_target), request.lo, request.hi, contents);
+      matching = '0;
+      foreach (contents[c])
+        for (int w = 0; w < STORE_WAYS; w++)
+          if (contents[c][w].valid && contents[c][w].target == fetch_rsp_target)
+            matching[w] = 1'b1;
+      if (matching != '0 && !model.tables.store_unknown[fold8(fetch_rsp_target)])
+        f3_banks[i] = matching;
+      return;
+    end
+    all_banks = '0;
+    matching  = '0;
+    foreach (outcomes[k]) begin
+      all_banks[outcomes[k].hit ? outcomes[k].index[10:8] : 8] = 1'b1;
+      if (!request.killed && outcomes[k].hit == fetch_rsp_hit && (!fetch_rsp_hit || outcomes[k].target == fetch_rsp_target))
+        matching[outcomes[k].hit ? outcomes[k].index[10:8] : 8] = 1'b1;
+    end
+    f3_banks[i] = (matching != '0) ? matching : all_banks;
+  endtask
+
+  // A slot or bubble at F0 holds both fetch ready bits low, so one bit
+  // that nothing else can hold low shows the decision of the cycle before.
+  task automatic ready_fetch_view();
+    int  i;
+    bit  clean;
+    i = ring_index(cycle - 1);
+    if (!ready_open_at(cycle - 1))
+      return;
+    if (fetch_req_ready != 2'b00) begin
+      slot_next_seen[i] = 0;
+      return;
+    end
+    clean = 1'b0;
+    if (ready_rule[ring_index(cycle)] == READY_NORMAL && sweep_phase == 0 && outstanding_before < FIFO_DEPTH)
+      for (int t = 0; t < 2; t++)
+        if (mispredict_cycle[t] != cycle - 1 && live_busiest[t] < LIVE_LIMIT - 1)
+          clean = 1'b1;
+    slot_next_seen[i] = clean ? 1 : UNKNOWN;
+  endtask
+
+  // Scheduler decision of two cycles ago, once its bubble requests are
+  // known: write slot first, then a bubble, then a read slot.
+  task automatic ready_schedule();
+    int at;
+    int i;
+    int write_due;
+    int issue;
+    int table_slot;
+    bit wanted;
+    bit placed;
+
+    at = cycle - 2;
+    i  = ring_index(at);
+    if (!ready_open_at(at) || !ready_open_at(at - 5) || !ready_open_at(at + 1))
+      return;
+    wanted    = bubbles_pending + bubble_requests[i] > 0;
+    write_due = issue_state[ring_index(at - 5)];
+    if (ready_rule[i] == READY_HELD || (!model.enable && !model.enable_changing))
+      issue = 0;
+    else if (slot_next_seen[i] == 0 || wanted || write_due == 1)
+      issue = 0;
+    else if (slot_next_seen[i] == 1 && write_due == 0)
+      issue = 1;
+    else
+      issue = UNKNOWN;
+
+    if (slot_next_seen[i] == 0 && ready_rule[ring_index(at + 1)] == READY_NORMAL) begin
+      if (write_due == 1)
+        fail($sformatf("write slot due at F0 in cycle %0d, five cycles after its read slot, but a request was taken",
+                       at + 1));
+      else if (wanted && write_due == 0)
+        fail($sformatf("BTB bubble wanted at F0 in cycle %0d, but a request was taken", at + 1));
+    end
+
+    if (write_due == 1 || issue == 1)
+      table_slot = 1;
+    else if (write_due == UNKNOWN && slot_next_seen[i] == 1 && !wanted)
+      table_slot = 1;
+    else if (write_due == UNKNOWN || issue == UNKNOWN)
+      table_slot = UNKNOWN;
+    else
+      table_slot = 0;
+    if (write_due == UNKNOWN && slot_next_seen[i] == 1 && !wanted)
+      issue = UNKNOWN;
+
+    placed = wanted && write_due != 1;
+    bubbles_pending += bubble_requests[i] - int'(placed);
+    issue_state[i]                 = issue;
+    table_at_f0[ring_index(at + 1)] = table_slot;
+  endtask
+
+  // Ready of btbN in cycle X is low in a held cycle, with a read of its
+  // own waiting, with a table slot at F0 in X-2, and when the read that it
+  // first presents in X meets the prediction in F3 or a read of the other
+  // port that goes first on its bank.
+  task automatic ready_judge(int last);
+    int       x;
+    int       i;
+    int       previous;
+    int       slot;
+    bit       fresh;
+    bit       low;
+    bit       maybe;
+    bit [2:0] bank;
+    string    reason;
+
+    while (ready_next <= last) begin
+      x = ready_next;
+      i = ring_index(x);
+      if (!ready_open_at(x)) begin
+        ready_next++;
+        continue;
+      end
+      if (ready_rule[i] == READY_NORMAL && !f3_known[i] && x > cycle - READY_RING + 16)
+        break;
+      ready_next++;
+      if (ready_rule[i] == READY_FREE)
+        continue;
+      if (ready_rule[i] == READY_NORMAL && (!f3_known[i] || !ready_open_at(x - 1) || !ready_open_at(x - 2))) begin
+        ready_skipped += 2;
+        continue;
+      end
+
+      previous = ring_index(x - 1);
+      slot   = (ready_rule[i] == READY_NORMAL) ? table_at_f0[ring_index(x - 2)] : 0;
+      for (int p = 0; p < 2; p++) begin
+        low    = 1'b0;
+        maybe  = 1'b0;
+        reason = "no reason to be low";
+        fresh  = btb_presented[i][p] && !btb_waiting[i][p];
+        bank   = btb_bank[i][p];
+        if (ready_rule[i] == READY_HELD) begin
+          low    = 1'b1;
+          reason = "reset or sweep";
+        end else if (btb_presented[previous][p] && !btb_won[previous][p]) begin
+          low    = 1'b1;
+          reason = "a read of its own waits";
+        end else if (slot == 1) begin
+          low    = 1'b1;
+          reason = "table slot at F0 two cycles before";
+        end else if (fresh && f3_banks[i] == (9'h001 << bank)) begin
+          low    = 1'b1;
+          reason = $sformatf("its read meets the prediction in F3 on bank %0d", bank);
+        end else if (fresh && btb_presented[i][!p] && btb_bank[i][!p] == bank && (p == 1 || btb_waiting[i][!p])) begin
+          low    = 1'b1;
+          reason = $sformatf("its read meets a btb%0d read that goes first on bank %0d", !p, bank);
+        end else if (slot == UNKNOWN || (fresh && f3_banks[i][bank])) begin
+          maybe = 1'b1;
+        end
+        ready_judged++;
+        if (maybe) begin
+          ready_either++;
+          continue;
+        end
+        if (ready_seen[i][p] !== !low)
+          fail($sformatf("btb%0d_req_ready %b in cycle %0d, expected %b (%s)", p, ready_seen[i][p], x, !low, reason));
+      end
+    end
   endtask
 
   // An INVALIDATE sweep shows as a long stretch with every ready low.
@@ -1769,7 +2136,18 @@ module hortensia_itp_tb;
     last_update_cycle     = -10;
     last_update_kind      = UPDATE_DROPPED;
     kill_offsets          = '{default: 0};
-    btb_ready_unexplained = '{0, 0};
+    rst_fall_cycle        = -1;
+    live_busiest          = '{0, 0};
+    last_fetch_accept     = -100;
+    last_btb_answer       = -100;
+    ready_judged          = 0;
+    ready_either          = 0;
+    ready_skipped         = 0;
+    sweep_from            = 0;
+    sweep_acked           = 0;
+    sweep_start_min       = -1;
+    sweep_start_max       = -1;
+    ready_clear();
     last_btb_delay        = -100;
     btb_max_latency       = 0;
     btb_script_accepted   = '{0, 0};
@@ -3954,9 +4332,8 @@ module hortensia_itp_tb;
     wait_cycles(10);
     if (order_checks > 0)
       $display("note: %0d BTB reads granted while the other port waited on their bank, order checked", order_checks);
-    if (btb_ready_unexplained[0] + btb_ready_unexplained[1] > 0)
-      $display("note: BTB ready low with no waiting read of its port in %0d and %0d quiet cycles",
-               btb_ready_unexplained[0], btb_ready_unexplained[1]);
+    $display("note: BTB ready predicted in %0d port cycles, %0d of them either way; %0d not judged",
+             ready_judged, ready_either, ready_skipped);
     if (errors == 0)
       $display("BENCH PASS");
     else
