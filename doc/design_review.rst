@@ -233,6 +233,13 @@ V3   high      A btb0 read lost bank 5 to a prediction   A slot holds all eight 
                                                                                                bench-cases)
 ===  ========  ========================================  ====================================  ======================
 
+The ready of both BTB ports is predicted by the testbench in every cycle
+from the rule of interface specification section 6.5, and a difference
+in either direction fails the run. Run conflicts+arbitration+slots must
+fail on a copy of the RTL whose ports lower ready for a prediction on
+the bank of a read that was never accepted (case conflicts-ready of make
+bench-cases).
+
 6. Review of the 22-entry ring
 ==============================
 

@@ -360,23 +360,24 @@ prediction is served first, then the BTB port that has waited longer,
 then btb0, then btb1. A port that loses, to a slot or to another read,
 keeps its request and holds ``btbN_req_ready`` low. A port that loses
 twice has one F0 bubble inserted for it, which reaches the banks three
-cycles later. With no table slot in the way, a BTB read therefore
+cycles later. The bubble is asked for in the cycle of the second loss,
+and a read accepted in the cycle of its predecessor's first loss has its
+own bubble asked for one cycle after the predecessor's. A bubble is
+placed at F0 in the first cycle from the next one on in which no write
+slot is due. With no table slot in the way, a BTB read therefore
 completes within nine cycles of its acceptance, even with both ports and
 a prediction every cycle on one bank. When a queue entry's read or write
 slot reaches the banks while the read waits, it completes within 13
 cycles.
 
-A read starts to wait in the first cycle in which it is presented to the
-banks and not granted. A read presented in the cycle after its
-acceptance starts to wait then. A read held behind its own port's earlier
-read is first presented in the cycle after that read's grant.
-
-``btbN_req_ready`` is also low in cycle X when the read that the port
-presents to the banks in cycle X is on the bank of the prediction then
-in F3, or on the bank of a read of the other port that goes first in
-cycle X, whether or not the rows match. A second read can still be held
-behind a waiting one after a loss that this rule does not foresee, and
-the port then has one bubble inserted for each of the two reads.
+A read accepted in cycle A is first presented to the banks in A+1, or
+in the cycle after the grant of its own port's earlier read if that is
+later. It is presented again in every cycle until it is granted, and it
+waits in each cycle after its first presentation up to its grant. The
+ready rule of section 6.5 lowers ``btbN_req_ready`` ahead of the
+conflicts that it can foresee. A second read can still be held behind a
+waiting one after a loss that the rule does not foresee, and the port
+then has one bubble inserted for each of the two reads.
 
 6.3 Table slots
 ---------------
@@ -384,9 +385,11 @@ the port then has one bubble inserted for each of the two reads.
 Training and the sweep take the tables through slots. A slot is a cycle
 in which no fetch request is accepted, and it holds the ITT for one cycle
 and all eight banks for one cycle, two cycles later (F1 and F3). Each queue entry
-takes a read slot and a write slot. ``btbN_req_ready`` is low in the
-cycle before a slot reaches the banks, so a BTB read never meets a slot
-in the cycle after its acceptance. A read that then loses its bank, and
+takes a read slot and a write slot. A table slot at F0 in cycle Y holds
+both bits of ``fetch_req_ready`` low in Y, and ``btbN_req_ready`` low in
+Y+2, the cycle before the slot reaches the banks, so a BTB read never
+meets a slot in the cycle after its acceptance. A BTB bubble also holds
+``fetch_req_ready`` low but not ``btbN_req_ready``. A read that then loses its bank, and
 a read accepted in the cycle in which the port's previous read lost its
 bank, can meet slots while they wait. The slot takes every bank, the
 waiting read keeps its request, and a slot's write or compare is never
@@ -402,6 +405,45 @@ row. Where a prediction or BTB read meets the training of its own row in
 flight, the order is free, and it returns either the old or the new
 content.
 
+6.5 BTB ready
+-------------
+
+``btbN_req_ready`` is registered, so its value in cycle X is decided at
+the rising edge that starts X from the state of cycle X-1. In every
+cycle it is low when one of the conditions below holds for port N, and
+high otherwise.
+
+===  =========================================================================
+No.  Condition for ``btbN_req_ready`` low in cycle X
+===  =========================================================================
+1    ``rst_n`` was low at the rising edge that starts X, or X is among the
+     258 cycles that follow the release (section 7.1).
+2    An INVALIDATE is pending or its sweep runs: from the cycle after the
+     command reaches ``clk`` to the last cycle of the sweep (section 7.3).
+3    A read of port N presented in X-1 was not granted, so it waits in X.
+4    A table slot is at F0 in X-2, which reaches the banks in X+1.
+5    The read that port N first presents in X is on the bank of the
+     prediction in F3 in X.
+6    The read that port N first presents in X is on the bank of a read of
+     the other port that goes first in X. For btb0 that is a btb1 read
+     that waits in X, and for btb1 any btb0 read presented in X.
+===  =========================================================================
+
+Conditions 5 and 6 hold whether or not the rows match. The prediction in
+F3 in X is the request accepted in X-3 when its ITT compare in F2 hits,
+with the global enable set in F2, and its bank is bits 10:8 of the hit
+way's index. A request killed in F1, by a mispredict of its thread on the
+update port in its acceptance cycle X-3, has no prediction in F3. A
+request killed in F2 or later, by a mispredict in X-2 or X-1, still
+counts, although it reads no bank. In revision B0 the compare is the one
+before the barrier's forced miss (section 8.3).
+
+Each term follows from the ports. Grants show as ``btbN_rsp_valid`` two
+cycles later, table slots as cycles in which both bits of
+``fetch_req_ready`` are low and no BTB bubble is placed (section 6.3),
+and the compare of a prediction as its response, or where the response
+is a miss, killed or forced, from the table contents.
+
 7. Reset and sweep
 ==================
 
@@ -410,15 +452,18 @@ content.
 
 While ``rst_n`` is low, every ready, ``fetch_rsp_valid``,
 ``btbN_rsp_valid`` and ``upd_credit`` is low, and ``upd_valid`` is
-ignored. From the first ``clk`` edge after ``rst_n`` falls,
-``fetch_rsp_hit`` is low until the next response, and ``fetch_rsp_target``
-and ``fetch_rsp_ckpt`` keep their values. At that edge
-``btbN_rsp_target`` can take the target of a read that the reset
-cancels, and from the second edge it is zero until the port's next
-response. The release passes through a two-flop synchronizer. The block
-then writes zero to every row of all ten SRAMs in 256 cycles, with fetch
-and BTB ready low and no credits returned, and then returns 16 credits,
-one per cycle. Histories are zero, rings empty, the queue empty, and
+ignored. Every ready is low from the first rising edge at which
+``rst_n`` is low. From that edge ``fetch_rsp_hit`` is low until the next
+response, and ``fetch_rsp_target`` and ``fetch_rsp_ckpt`` keep their
+values. At that edge ``btbN_rsp_target`` can take the target of a read
+that the reset cancels, and from the second edge it is zero until the
+port's next response. The release passes through a two-flop
+synchronizer. The block then writes zero to every row of all ten SRAMs
+in 256 cycles, with fetch and BTB ready low and no credits returned, and
+then returns 16 credits, one per cycle. For ``rst_n`` high from cycle R
+on, the sweep writes rows 0 to 255 in cycles R+2 to R+257, and
+``btbN_req_ready`` is high in R+258. Histories are zero, rings empty,
+the queue empty, and
 counters and UPDATE_ERROR zero. ``rst_n`` alone leaves the APB registers
 in ``pclk`` as they were. An APB access to a ``clk`` register that waits
 when ``rst_n`` asserts ends with ``apb_pslverr`` once the reset is seen in
@@ -595,6 +640,6 @@ one ``pclk`` cycle. BARRIERt must be set only while ACTIVEt reads 0,
 because until then ACTIVEt can still show the barrier before. ``rst_n``
 alone keeps BARRIER and clears ACTIVE, which rises again within 8
 ``pclk`` cycles after the ``clk`` side has left reset. The prediction that
-a BTB port's ready foresees in F3 (section 6.2) is the unforced compare,
+a BTB port's ready foresees in F3 (section 6.5) is the unforced compare,
 so a forced miss can still lower a BTB ready.
 
