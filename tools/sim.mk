@@ -62,7 +62,8 @@ fourstate-case:
 # run, then the rule (ring-limit for test=ring). The bench comes first in
 # the file list, so the cell models' timescale does not reach it.
 BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written arbitration slots \
-                   slots-row slots-bank apb-acknowledge training-itt_rows resets-btb_target resets-rsp_hit
+                   slots-row slots-bank apb-acknowledge training-itt_rows resets-btb_target resets-rsp_hit \
+                   conflicts-ready
 BENCH_CASES_DIR := build/bench-cases
 
 # The bench follows the 20-entry ring of ring-entries, which then fails
