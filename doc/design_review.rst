@@ -289,13 +289,18 @@ C3   medium    The ring run could pass the copy with a   The run puts the mispre
 C4   low       An update for checkpoint X while its      A written bit per entry, cleared in   test=early_update,
                request is in F0 to F4, present in the    F1 and set by the F4 write. An        with updates at A to
                signed-off design. The resolved bit is    update for a checkpoint not yet       A+5 for a request
-               cleared in F1 and the history written in  written is dropped as for a free      accepted in A
-               F4, so an update on the port in the       one, and the interface gives the
-               cycle of X's allocation was dropped on a  outcome at each cycle (interface
-               stale resolved bit or repaired from an    specification 5.1, specification
-               unwritten entry, while the interface      4.2).
-               said that a live, unresolved checkpoint
-               is resolved.
+               cleared in F1 and the history written in  written is dropped as for a free      accepted in A,
+               F4, so an update on the port in the       one, and the interface gives the      updates of the other
+               cycle of X's allocation was dropped on a  outcome at each cycle (interface      thread for the same
+               stale resolved bit or repaired from an    specification 5.1, specification      id at A to A+3, and
+               unwritten entry, while the interface      4.2).                                 updates at A+4 with
+               said that a live, unresolved checkpoint                                         the response held.
+               is resolved.                                                                    It must fail on
+                                                                                               early_update-written,
+                                                                                               early_update-thread
+                                                                                               and
+                                                                                               early_update-record
+                                                                                               (make bench-cases)
 ===  ========  ========================================  ====================================  ======================
 
 The review also found that the specification gave a 142-bit checkpoint

@@ -282,6 +282,13 @@ earliest (section 4.1), so an update that names an id already seen on
 ``fetch_rsp_ckpt`` is never dropped as not written. The branch unit
 sends updates only for ids that it has received on ``fetch_rsp_ckpt``.
 
+Each thread has its own ring, so the rule applies only to updates of
+thread t. An update of the other thread naming X in cycles A to A+3 is
+handled by the table above against that thread's ring. An update taken
+in cycle A+4 or later finds the prediction of X stored with its history,
+whether or not X's response has left, and section 5.3 applies to it
+unchanged.
+
 A repair of checkpoint c of thread t sets t's history to
 ``insert(H(c), fold8(upd_target))`` in revision A0 and
 ``insert(H(c), fold8(upd_target ^ {upd_pc[47:2], 2'b00}))`` in revision

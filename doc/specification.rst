@@ -407,6 +407,13 @@ resolving on a stale bit or repairing from the old history. The response
 leaves after F4, so an update for an id that the branch unit has
 received is never dropped for this reason.
 
+The check made while the request is in F1 compares the thread as well
+as the id, because the entry of the other thread with the same id lies
+in another ring and keeps its own written bit. The folds and the
+prediction record are written with the history in F4, so an update
+taken in the cycle after F4 finds them even while the response waits in
+the FIFO.
+
 The ring size is a parameter of its own. It sets the id range check,
 the next and lag arithmetic, the last entry and depth, the resolved and
 written vectors, the storage and the reset entries. ``CHECKPOINTS`` sets

@@ -249,6 +249,7 @@ module hortensia_itp_tb;
   int            update_percent;
   int            flip_percent;
   bit            report_correct;
+  bit            learn_records;
   bit            drive_in_reset;
   bit            drive_update_valid;
   update_t       drive_update;
@@ -939,6 +940,8 @@ module hortensia_itp_tb;
     int           order;
 
     thread = drive_update.thread;
+    if (learn_records)
+      learn_record(thread, drive_update.checkpoint);
     kind   = model.update(thread, drive_update.checkpoint, drive_update.mispredict,
                           drive_update.pc, drive_update.target, cycle, repaired);
     updates_applied++;
@@ -980,6 +983,45 @@ module hortensia_itp_tb;
         update_inject.delete(i);
     if (drive_update_position >= 0)
       position[thread] = drive_update_position + 1;
+  endtask
+
+  // A checkpoint's record is written in F4, also while its response is
+  // held. With the older requests of the thread answered, the model can
+  // give it from the prediction before the response shows it.
+  task automatic learn_record(bit thread, bit [4:0] checkpoint);
+    request_t  request;
+    outcome_t  outcomes[$];
+    bit        unknown;
+    bit [95:0] lagged_history;
+    bit        may_skip;
+    bit        may_queue;
+    int        hi;
+    int        found;
+
+    found = -1;
+    foreach (fetch_queue[i])
+      if (found < 0 && fetch_queue[i].thread == thread)
+        found = i;
+    if (found < 0)
+      return;
+    request = fetch_queue[found];
+    if (ring_entry(request.serial) != checkpoint || cycle - request.accepted < WRITE_LATENCY ||
+        request.killed || !request.enable_known)
+      return;
+
+    hi = (cycle - request.accepted == WRITE_LATENCY) ? model.entries - 1 : request.hi;
+    model.expect_prediction(thread, request.serial, request.epoch, request.pc, request.lo, hi,
+                            request.enable_value, outcomes, unknown, lagged_history);
+    if (unknown)
+      return;
+    may_skip  = 1'b0;
+    may_queue = 1'b0;
+    foreach (outcomes[i])
+      if (outcomes[i].hit && outcomes[i].confidence == 2'd3 && outcomes[i].hysteresis == 2'd3)
+        may_skip = 1'b1;
+      else
+        may_queue = 1'b1;
+    model.threads[thread].record(request.serial, lagged_history, may_skip, may_queue);
   endtask
 
   task automatic check_credit();
@@ -1941,6 +1983,7 @@ module hortensia_itp_tb;
     update_percent    = 100;
     flip_percent      = 0;
     report_correct    = 1'b0;
+    learn_records     = 1'b0;
     drive_in_reset    = 1'b0;
     btb_on            = '{1'b0, 1'b0};
     btb_percent       = '{100, 100};
@@ -3177,10 +3220,15 @@ module hortensia_itp_tb;
   // update. From A+4 on it is taken. A mispredict, which carries X's own
   // target, then kills the requests behind X and repairs the history from
   // X's stored history, so fetch restarts at X+1 and the predictions after
-  // it must hit the trained loop (C4).
+  // it must hit the trained loop (C4). Thread 1 then runs a loop of its
+  // own, and each thread's update for its newest checkpoint meets a
+  // request of the other thread for the same id, accepted 0 to 3 cycles
+  // before. Last, updates in cycle A+4 meet X's response held in the FIFO.
   task automatic test_early_update();
-    bit [7:0] sets[$] = '{8'h35, 8'h53, 8'h6A};
+    bit [7:0] sets[$]       = '{8'h35, 8'h53, 8'h6A};
+    bit [7:0] other_sets[$] = '{8'h4C, 8'hC4, 8'h96};
     int       seen[2][6];
+    int       met[2][2][4];
 
     reset_block();
     default_knobs();
@@ -3189,6 +3237,7 @@ module hortensia_itp_tb;
     clear_program(1);
     fetch_mode = 2;
     warm_loops(6000);
+    learn_records = 1'b1;
 
     foreach (seen[mispredict, offset])
       seen[mispredict][offset] = 0;
@@ -3199,6 +3248,25 @@ module hortensia_itp_tb;
       if (seen[mispredict][offset] == 0)
         fail($sformatf("bench: no update (mispredict %0d) on the port %0d cycles after its checkpoint was taken",
                        mispredict, offset));
+
+    // the other thread on the same id
+    make_loop(1, 7, other_sets);
+    unroll_loop(1, 20000);
+    fetch_mode = 3;
+    warm_loops(6000);
+    fetch_mode = 0;
+    foreach (met[updated, mispredict, offset])
+      met[updated][mispredict][offset] = 0;
+    for (int updated = 0; updated < 2; updated++)
+      for (int mispredict = 0; mispredict < 2; mispredict++)
+        for (int offset = 0; offset < WRITE_LATENCY; offset++)
+          other_thread_case(updated, mispredict, offset, met);
+    foreach (met[updated, mispredict, offset])
+      if (met[updated][mispredict][offset] == 0)
+        fail($sformatf("bench: no thread %0d update (mispredict %0d) on the port %0d cycles after thread %0d took its id",
+                       updated, mispredict, offset, !updated));
+
+    held_updates();
     drain(2000);
     check_counters();
   endtask
@@ -3294,6 +3362,210 @@ module hortensia_itp_tb;
     for (int i = 0; i < 8; i++)
       check_logged(0, x_position + i, $sformatf("X+%0d after the %s", i, what));
     log_responses = 1'b0;
+  endtask
+
+  // Thread u's newest checkpoint e is answered and its update held. The
+  // other thread r, parked with e as its next id, is given e in cycle A,
+  // and u's update for e is on the port offset cycles later. It names a
+  // live, written checkpoint of u and must be taken, with no error.
+  task automatic other_thread_case(bit updated, bit mispredict, int offset, ref int met[2][2][4]);
+    bit    requester;
+    int    entry;
+    int    update_position;
+    int    request_serial;
+    int    accepted;
+    int    sent;
+    int    applied_before;
+    int    start;
+    string kind;
+    string what;
+
+    requester = !updated;
+    entry     = ring_entry(model.threads[requester].tail + 2);
+    park_thread(requester, entry);
+    park_thread(updated, entry);
+
+    // e of the updated thread, answered and unresolved
+    update_hold[updated]  = 1'b1;
+    update_position       = position[updated];
+    fetch_stop[updated]   = update_position + 1;
+    start = cycle;
+    next_cycle();
+    while ((position[updated] < fetch_stop[updated] || thread_in_flight(updated) > 0 ||
+            model.pending.size() > 0 || !fetch_req_ready[requester]) && cycle - start < 300)
+      next_cycle();
+    request_serial = model.threads[requester].tail;
+    applied_before = updates_applied;
+
+    // e of the requester in this cycle, the update offset cycles later
+    fetch_stop[requester] = position[requester] + 1;
+    for (int k = 0; k < offset; k++)
+      next_cycle();
+    update_inject.push_back('{updated, 5'(entry), 1'b1, mispredict, 48'h0,
+                              program_target_at(updated, update_position)});
+    start = cycle;
+    while (updates_applied == applied_before && cycle - start < 50)
+      next_cycle();
+    if (model.threads[requester].tail <= request_serial) begin
+      fail($sformatf("bench: thread %0d request for checkpoint %0d not accepted", requester, entry));
+      return;
+    end
+    sent     = last_update_cycle;
+    accepted = accepted_at[requester][entry];
+    kind     = mispredict ? "update with mispredict" : "update";
+    what     = $sformatf("thread %0d %s for checkpoint %0d on the port %0d cycles after thread %0d's request for it",
+                         updated, kind, entry, sent - accepted, requester);
+    if (sent - accepted >= 0 && sent - accepted < WRITE_LATENCY)
+      met[updated][mispredict][sent - accepted]++;
+    if (last_update_kind == UPDATE_DROPPED)
+      fail($sformatf("bench: the model dropped the %s", what));
+
+    // no error before the updated thread moves on
+    start = cycle;
+    while (thread_in_flight(requester) > 0 && cycle - start < 100)
+      next_cycle();
+    check_register(REG_STATUS, {30'b0, model.update_error, 1'b0}, $sformatf("STATUS after the %s", what));
+    check_register(REG_DROPPED, model.dropped, $sformatf("DROPPED after the %s", what));
+
+    update_hold[updated] = 1'b0;
+    start = cycle;
+    while ((!thread_settled(0) || !thread_settled(1) || model.credits_held != CREDITS ||
+            model.pending.size() > 0) && cycle - start < 500)
+      next_cycle();
+  endtask
+
+  // Thread 0 takes X with fetch_rsp_ready low. A mispredict for X in
+  // cycle A+4 carries a new target in X's store set, so the repair inserts
+  // the bits of X's own target. It must enter the queue, allocate the
+  // target in a way of the set, which a BTB read then returns, and lower
+  // the confidence of X's ITT entry to 2, while X+1 to X+8 still hit.
+  // X+9, the next visit of X's context, is taken the same way with a
+  // correct update, and its record (hit, confidence 2, hysteresis 3) must
+  // send it through the queue. Its training raises the confidence to 3
+  // again, so the update of X+18 must skip. Each step must take two table
+  // slots for each entry that the model queues.
+  task automatic held_updates();
+    bit [47:0]  x_target;
+    bit [47:0]  new_target;
+    bit [31:0]  high;
+    bit [31:0]  low;
+    bit [7:0]   set;
+    int         x_position;
+    int         way;
+    int         start;
+    store_set_t content;
+
+    fetch_mode = 2;
+    park_thread(1, ring_entry(model.threads[1].tail));
+    park_thread(0, ring_entry(model.threads[0].tail + 3));
+    x_position = position[0];
+    x_target   = program_target_at(0, x_position);
+    set        = fold8(x_target);
+    high       = random32();
+    low        = random32();
+    new_target = target_in_set(set, {high, low[7:0]});
+
+    // mispredict to a new target of X's store set
+    held_update(1'b1, new_target, 1, "update with mispredict for X to a new target");
+    content = model.tables.store_set(set);
+    way     = -1;
+    for (int w = 0; w < STORE_WAYS; w++)
+      if (way < 0 && content[w].valid && content[w].target == new_target)
+        way = w;
+    if (way < 0)
+      fail($sformatf("bench: the model did not allocate %h in store set %h", new_target, set));
+    btb_answers.delete();
+    log_btb = 1'b1;
+    btb_script[0].push_back('{0, {3'(way), set}});
+    start = cycle;
+    while (btb_answers.size() == 0 && cycle - start < 100)
+      @(posedge clk);
+    log_btb = 1'b0;
+    if (btb_answers.size() == 0)
+      fail($sformatf("bench: no answer to the read of store set %h way %0d", set, way));
+    run_held_path(x_position + 9, "updates for X+1 to X+8");
+
+    // X+9 at confidence 2, then X+18 back at 3
+    held_update(1'b0, x_target, 1, "correct update for X+9 at confidence 2");
+    run_held_path(x_position + 19, "updates for X+10 to X+18");
+  endtask
+
+  // X is taken with its response held, and its update is on the port in
+  // cycle A+4, before the response can leave
+  task automatic held_update(bit mispredict, bit [47:0] target, int queued, string what);
+    int x_position;
+    int x_serial;
+    int x_entry;
+    int applied_before;
+    int start;
+    bit held;
+
+    update_hold[0] = 1'b1;
+    start = cycle;
+    next_cycle();
+    while ((model.pending.size() > 0 || !fetch_req_ready[0]) && cycle - start < 300)
+      next_cycle();
+    x_position        = position[0];
+    x_serial          = model.threads[0].tail;
+    x_entry           = ring_entry(x_serial);
+    applied_before    = updates_applied;
+    rsp_ready_percent = 0;
+    start_window();
+
+    fetch_stop[0] = x_position + 3;
+    for (int k = 0; k < WRITE_LATENCY; k++)
+      next_cycle();
+    update_inject.push_back('{1'b0, 5'(x_entry), 1'b0, mispredict, program_pc_at(0, x_position), target});
+    start = cycle;
+    while (updates_applied == applied_before && cycle - start < 50)
+      next_cycle();
+    held = 1'b0;
+    foreach (fetch_queue[i])
+      if (fetch_queue[i].thread == 1'b0 && fetch_queue[i].serial == x_serial)
+        held = 1'b1;
+    if (model.threads[0].tail <= x_serial || !held || last_update_cycle - accepted_at[0][x_entry] != WRITE_LATENCY)
+      fail($sformatf("bench: the %s for checkpoint %0d did not meet its response held", what, x_entry));
+    if (window_queued != queued)
+      fail($sformatf("bench: the model queued %0d entries for the %s, expected %0d", window_queued, what, queued));
+    what = $sformatf("%s (checkpoint %0d) in cycle A+4, with its response held,", what, x_entry);
+    if (mispredict)
+      position[0] = x_position + 1;
+
+    // responses leave again, and X's own update is not sent
+    wait_cycles(6);
+    rsp_ready_percent = 100;
+    start = cycle;
+    while ((thread_in_flight(0) > 0 || position[0] < fetch_stop[0] || model.credits_held != CREDITS ||
+            model.pending.size() > 0) && cycle - start < 300)
+      next_cycle();
+    for (int i = branches.size() - 1; i >= 0; i--)
+      if (branches[i].thread == 1'b0 && branches[i].position == x_position)
+        branches.delete(i);
+    wait_cycles(20);
+    check_slots(what);
+  endtask
+
+  // the held updates released and fetch on to stop, with table slots
+  // only for the entries that the model queues
+  task automatic run_held_path(int stop, string what);
+    int start;
+    update_hold[0] = 1'b0;
+    start_window();
+    fetch_stop[0] = stop;
+    start = cycle;
+    while ((!thread_settled(0) || model.credits_held != CREDITS || model.pending.size() > 0) && cycle - start < 600)
+      next_cycle();
+    wait_cycles(20);
+    check_slots($sformatf("%s after the updates in cycle A+4", what));
+  endtask
+
+  // Both fetch ready bits are low for one cycle in each table slot, and
+  // each queue entry takes a read and a write slot.
+  task automatic check_slots(string what);
+    window_on = 1'b0;
+    if (both_low_cycles != 2 * window_queued)
+      fail($sformatf("%s took %0d table slots, expected %0d for %0d queued in the model",
+                     what, both_low_cycles, 2 * window_queued, window_queued));
   endtask
 
   // ----------------------------------------------------------------------
