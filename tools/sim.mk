@@ -61,7 +61,8 @@ fourstate-case:
 # one bench run checks, and that run must fail. A case is named after its
 # run, then the rule (ring-limit for test=ring). The bench comes first in
 # the file list, so the cell models' timescale does not reach it.
-BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written arbitration slots \
+BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written early_update-thread \
+                   early_update-record arbitration slots \
                    slots-row slots-bank apb-acknowledge training-itt_rows resets-btb_target resets-rsp_hit \
                    conflicts-ready
 BENCH_CASES_DIR := build/bench-cases
