@@ -311,6 +311,7 @@ module hortensia_itp_tb;
   int            table_at_f0[READY_RING];
   int            bubble_requests[READY_RING];
   int            bubbles_pending;
+  int            bubbles_most;
   int            ready_next;
   int            ready_judged;
   int            ready_either;
@@ -1327,6 +1328,7 @@ module hortensia_itp_tb;
     for (int k = -8; k <= 3; k++)
       ready_open(cycle + k);
     bubbles_pending = 0;
+    bubbles_most    = 0;
     ready_next      = cycle;
     sweep_phase     = 0;
   endtask
@@ -1352,6 +1354,7 @@ module hortensia_itp_tb;
         ready_skipped += 2;
       issue_state[i]  = 0;
       bubbles_pending = 0;
+      bubbles_most    = 0;
       return;
     end
 
@@ -1504,7 +1507,10 @@ module hortensia_itp_tb;
   endtask
 
   // Scheduler decision of two cycles ago, once its bubble requests are
-  // known: write slot first, then a bubble, then a read slot.
+  // known: write slot first, then a bubble, then a read slot. Where a
+  // slot's kind is not known, a bubble may or may not have gone into it,
+  // so the bubbles still owed are held as a range, from bubbles_pending
+  // to bubbles_most. A cycle with no slot at F0 shows that none is owed.
   task automatic ready_schedule();
     int at;
     int i;
@@ -1512,19 +1518,22 @@ module hortensia_itp_tb;
     int issue;
     int table_slot;
     bit wanted;
-    bit placed;
+    bit maybe_wanted;
+    int placed_least;
+    int placed_most;
 
     at = cycle - 2;
     i  = ring_index(at);
     if (!ready_open_at(at) || !ready_open_at(at - 5) || !ready_open_at(at + 1))
       return;
-    wanted    = bubbles_pending + bubble_requests[i] > 0;
-    write_due = issue_state[ring_index(at - 5)];
+    wanted       = bubbles_pending + bubble_requests[i] > 0;
+    maybe_wanted = bubbles_most + bubble_requests[i] > 0;
+    write_due    = issue_state[ring_index(at - 5)];
     if (ready_rule[i] == READY_HELD || (!model.enable && !model.enable_changing))
       issue = 0;
     else if (slot_next_seen[i] == 0 || wanted || write_due == 1)
       issue = 0;
-    else if (slot_next_seen[i] == 1 && write_due == 0)
+    else if (slot_next_seen[i] == 1 && write_due == 0 && !maybe_wanted)
       issue = 1;
     else
       issue = UNKNOWN;
@@ -1539,17 +1548,34 @@ module hortensia_itp_tb;
 
     if (write_due == 1 || issue == 1)
       table_slot = 1;
-    else if (write_due == UNKNOWN && slot_next_seen[i] == 1 && !wanted)
+    else if (write_due == UNKNOWN && slot_next_seen[i] == 1 && !maybe_wanted)
       table_slot = 1;
     else if (write_due == UNKNOWN || issue == UNKNOWN)
       table_slot = UNKNOWN;
     else
       table_slot = 0;
-    if (write_due == UNKNOWN && slot_next_seen[i] == 1 && !wanted)
+    if (write_due == UNKNOWN && slot_next_seen[i] == 1 && !maybe_wanted)
       issue = UNKNOWN;
 
-    placed = wanted && write_due != 1;
-    bubbles_pending += bubble_requests[i] - int'(placed);
+    // a bubble goes in when one is owed and no write slot is due
+    if (write_due == 1 || !maybe_wanted) begin
+      placed_least = 0;
+      placed_most  = 0;
+    end else if (write_due == 0 && wanted) begin
+      placed_least = 1;
+      placed_most  = 1;
+    end else begin
+      placed_least = 0;
+      placed_most  = 1;
+    end
+    bubbles_pending += bubble_requests[i] - placed_most;
+    bubbles_most    += bubble_requests[i] - placed_least;
+    if (bubbles_pending < 0)
+      bubbles_pending = 0;
+    if (slot_next_seen[i] == 0 && ready_rule[ring_index(at + 1)] == READY_NORMAL && write_due != 1) begin
+      bubbles_pending = 0;
+      bubbles_most    = 0;
+    end
     issue_state[i]                 = issue;
     table_at_f0[ring_index(at + 1)] = table_slot;
   endtask
