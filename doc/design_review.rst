@@ -236,9 +236,9 @@ V3   high      A btb0 read lost bank 5 to a prediction   A slot holds all eight 
 The ready of both BTB ports is predicted by the testbench in every cycle
 from the rule of interface specification section 6.5, and a difference
 in either direction fails the run. Run conflicts+arbitration+slots must
-fail on a copy of the RTL whose ports lower ready for a prediction on
-the bank of a read that was never accepted (case conflicts-ready of make
-bench-cases).
+fail on a copy of the RTL whose ports lower ready when the prediction
+in F3 is on the bank of their index lines with no read presented (case
+conflicts-ready of make bench-cases).
 
 6. Review of the 22-entry ring
 ==============================
@@ -317,3 +317,69 @@ The lag read and the repair select grow from 40 to 44 inputs, which adds
 no logic level. No timing figure was computed for them in the review.
 The routed layout of the change met setup at SS with +41.8 ps (run 23
 in runs/).
+
+7. Bench checks added after release 1.1
+=======================================
+
+The bench of release 1.1 did not fail on five mutants that the sign-off
+command's draws left alive (runs/, section 2.20), did not state or check
+BTB ready in every cycle, and ran three checks only in part. Each row
+below is a bad RTL copy added for release 1.2, the run that must fail
+on it (make bench-cases, or make eco-bench-cases for the B0 revisions)
+and the check that fails first. Each failed as it should in the runs of
+runs/, section 2.20.
+
+==========================  ========================================  ====================  ======================
+Copy                        Rule broken in the copy                   Run that must fail    Check that fails first
+==========================  ========================================  ====================  ======================
+conflicts-ready             A BTB port lowers ready when the          conflicts+            BTB ready predicted in
+                            prediction in F3 is on the bank of its    arbitration+slots     every cycle (interface
+                            index lines, with no read presented.                            specification 6.5)
+
+apb-acknowledge             The acknowledge follows the synchronized  apb                   APB handshake edges,
+                            request from its first cycle, so                                with clk at 3.204 ns
+                            apb_pready rises three pclk edges after                         (interface
+                            a clk register access starts, not four.                         specification 8.1)
+
+training-itt_rows           The chip enable of the second ITT SRAM    training              predictions of sets
+                            held on, so writes of sets 0x000 to                             0x0AB and 0x1AB, which
+                            0x0FF also land there and OR into its                           share an SRAM row
+                            reads.
+
+resets-btb_target           Bank 2 keeps its btb0 read owner through  resets                btb0_rsp_target zero
+                            rst_n, so a read granted just before it                         between responses and
+                            shows its target at the second clk edge                         through rst_n
+                            of the reset.
+
+resets-rsp_hit              The response FIFO head loads in every     resets                fetch_rsp_hit low
+                            cycle of rst_n instead of clearing the                          while rst_n is asserted
+                            hit bit.
+
+early_update-thread         The F1 term of the early-update rule      early_update          STATUS and DROPPED
+                            compares the id without the thread.                             after an update of the
+                                                                                            other thread's id
+
+early_update-record         The record and folds written a cycle      early_update          table slots of an
+                            after the history, in F5.                                       update taken in A+4
+                                                                                            with the response held
+
+slots-row                   A slot's store write lands one row up.    slots                 store read-back of the
+                                                                                            filled sets
+
+slots-bank                  A slot's raise and install land in the    slots                 store read-back of the
+                            bank of their way XOR 1.                                        filled sets
+
+redirect-pc_high            ECO A inserts target XOR PC with PC bits  redirect (ECO A)      repaired history
+                            47:40 left out.                                                 checked against the
+                                                                                            fold of target XOR PC
+
+barrier_queue-unwritten     ECO B makes no ITT or store write while   barrier_queue         second visits of the
+                            a BARRIER bit is set, but the entries     (ECO B)               queued branches
+                            leave the queue and return their
+                            credits.
+
+barrier-count_eight         ECO B: bit 3 of thread 1's drain count    barrier (ECO B)       ACTIVE1 in the drain
+                            cleared after the load, so a barrier set                        run with BARRIER1 set
+                            with eight responses held shows ACTIVE1                         on a full FIFO
+                            at once.
+==========================  ========================================  ====================  ======================

@@ -470,11 +470,10 @@ in 256 cycles, with fetch and BTB ready low and no credits returned, and
 then returns 16 credits, one per cycle. For ``rst_n`` high from cycle R
 on, the sweep writes rows 0 to 255 in cycles R+2 to R+257, and
 ``btbN_req_ready`` is high in R+258. Histories are zero, rings empty,
-the queue empty, and
-counters and UPDATE_ERROR zero. ``rst_n`` alone leaves the APB registers
-in ``pclk`` as they were. An APB access to a ``clk`` register that waits
-when ``rst_n`` asserts ends with ``apb_pslverr`` once the reset is seen in
-``pclk``.
+the queue empty, and counters and UPDATE_ERROR zero. ``rst_n`` alone
+leaves the APB registers in ``pclk`` as they were. An APB access to a
+``clk`` register that waits when ``rst_n`` asserts ends with
+``apb_pslverr`` once the reset is seen in ``pclk``.
 
 7.2 presetn
 -----------

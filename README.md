@@ -202,33 +202,55 @@ cell area of that RTL, inside the die area goal of 34,500 um2. Revision
 B0 changes the routed database only through the two ECO scripts, with
 the pins, outline, power grid and clock tree of the database before it,
 and its new flops on existing clock leaves and scan chains. Release 1.1 changed
-the clock tree and the repairs after it, and nothing else: the RTL, the
-testbench in tb/ (locked as released), the bench hunks of both ECO
-patches and tests/cases are those of release 1.0, and the ECO scripts
-ran unchanged on the new databases. ECO A awaits
+the clock tree and the repairs after it. Release 1.2 changes the
+specification, the interface, the testbench in tb/, the bench's bad RTL
+copies and the bench hunks of both ECO patches, and nothing else: the
+RTL, the RTL hunks of both ECO patches, the layout scripts and the ECO
+scripts are those of release 1.1. ECO A awaits
 performance-model approval from the core architects. signoff/pending
 lists no open item. The design is flat, so the sign-off command's
 timing is already flat timing.
 
 The weaknesses known today are these.
 
-- One mutant of the draw over all modules and two of the control draw
-  survive on the base, within the bars (29 of 30 and 18 of 20 caught);
-  ECO A catches 28 of 30 and 18 of 20, and ECO B 27 of 30 and 18 of 20
-  (release 1.0's run and runs 41 and 42 alike). Holding an ITT SRAM's chip enable on, and taking
-  the reset away from bank 2's btb0 read owner or from the FIFO head's
-  hit bit, change nothing at the ports, since no response leaves before
-  those registers are written again. ECO B's survivor in bit 3 of a
-  drain count's decrement is equivalent, since a count never exceeds
-  eight. The survivor that holds the status handshake's acknowledge term
-  at 1 is not explained. The interface does not say when a BTB port's
-  ready must be high, so the testbench does not fail cycles in which the
-  port lowers it with no read waiting.
-- test=early_update drives thread 0 only, so the thread compare of the
-  F1 term of the early-update rule is not exercised with a request of
-  the other thread on the same id. An update taken in cycle A+4, before
-  its response leaves, is run only without response backpressure, and
-  its record is checked only as far as its credit returns.
+- Each mutant that survived the draws of release 1.1 (29 of 30 and
+  18 of 20 caught on the base, ECO A 28 of 30 and 18 of 20, ECO B 27 of
+  30 and 18 of 20) is now caught by a bench check, each seen to fail on
+  a bad RTL copy of that mutation (runs/, section 2.20). The
+  acknowledge term of the status handshake held at 1 raises
+  `apb_pready` one pclk edge early, which shows only when clk is slower
+  than about 400 MHz, and test=apb now reads clk registers with clk at
+  3.204 ns and times every access edge by edge (apb-acknowledge). An
+  ITT SRAM chip enable held on ORs the rows of sets 0x000 to 0x0FF into
+  the second SRAM, caught on sets that share a row (training-itt_rows).
+  Bank 2's btb0 read owner and the FIFO head's hit bit without reset
+  show on the response ports through rst_n, which the bench now checks
+  (resets-btb_target, resets-rsp_hit). ECO B's survivor in bit 3 of
+  thread 1's drain count is not equivalent, as release 1.1's README
+  said: it drops a count of eight to zero, and BARRIER1 is now set with
+  the FIFO full (barrier-count_eight). No survivor was found equivalent,
+  so no equivalence proof of a mutant was run. The counts of release
+  1.2 are in the targets table.
+- BTB ready is stated for every cycle (interface specification 6.5)
+  and predicted by the bench in every cycle of every run that drives
+  the BTB ports, failing on a difference either way (conflicts-ready).
+  Where the bench cannot follow a prediction's row or a table slot's
+  kind, as with both threads at the live limit, it accepts either
+  value: 4,815 of 226,328 port cycles (2.1%) over the 16 base bench
+  runs, 2.1% for ECO A and 2.7% for ECO B, and 516, 534 and 908 port
+  cycles beside rst_n or an INVALIDATE are not judged (runs/, section
+  2.20). One case that the earlier text did not foresee, found in
+  test=resets, is now stated: a prediction killed in F2 or F3 still
+  lowers the ready of a read on its bank.
+- test=early_update meets a request of the other thread on the same id
+  both ways, 0 to 3 cycles before the update, and takes updates in
+  cycle A+4 with `fetch_rsp_ready` low, checking the repaired history,
+  the queue entry, its table slots and the trained store row
+  (early_update-thread, early_update-record).
+- The APB edge monitor relies on clk edges falling on even and pclk
+  edges on odd picoseconds, which holds for the clk periods of 1.176
+  and 3.204 ns that the bench uses, and does not time accesses that
+  meet a reset.
 - The checkpoint gates open during rst_n and load the reset history into
   every entry, so the history half of review case C1's reset case
   cannot occur in this RTL. Its bad RTL copy (ring-reset) therefore
@@ -259,7 +281,7 @@ The weaknesses known today are these.
   fails first on a copy that inserts the target alone and on one that
   leaves out PC bits 47:40. The first bad copy for queued training
   writes (`barrier_queue-dropped`) also loses a credit, so its first
-  failures are drain time-outs. The copy `barrier_queue-unwritten`
+  failures are drain time-outs; the copy `barrier_queue-unwritten`
   keeps the credits and fails first on the barrier check. The copy
   that clears BARRIER on rst_n is caught by a check that existed
   before.
