@@ -165,7 +165,7 @@ the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout, the floorplan and scan check with its
 failing cases, and the directed bench runs on RTL copies that break
 their rules, for the base (`make bench-cases`) and for both B0
-revisions (`make eco-bench-cases`), 19.7 minutes on 4 threads from an empty build folder and an empty HOME (commit 1d27faf, with a sign-off run loading the machine).
+revisions (`make eco-bench-cases`), 15.7 minutes on 4 threads from an empty build folder and an empty HOME (commit 0a65240, with a sign-off run loading the machine).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
@@ -229,8 +229,8 @@ The weaknesses known today are these.
   thread 1's drain count is not equivalent, as release 1.1's README
   said: it drops a count of eight to zero, and BARRIER1 is now set with
   the FIFO full (barrier-count_eight). No survivor was found equivalent,
-  so no equivalence proof of a mutant was run. The counts of release
-  1.2 are in the targets table.
+  so no equivalence proof of a mutant was run. Record run 44 catches 30
+  of 30 and 20 of 20 at every level.
 - BTB ready is stated for every cycle (interface specification 6.5)
   and predicted by the bench in every cycle of every run that drives
   the BTB ports, failing on a difference either way (conflicts-ready).
