@@ -20,7 +20,44 @@ channel, with the fetch and BTB pins on the north edge, the update pins
 on the south edge and APB on the west edge. `make doc/layout.png` makes
 the picture from the final layout.
 
-## Release 1.1 (current release)
+## Release 1.2 (current release)
+
+Release 1.2 is commit 4f6e903. The repository holds no tag for it. It
+completes the interface and the bench, with the RTL, the layout scripts
+and the ECO scripts as in release 1.1: the interface states in which
+cycles each BTB port's ready is high, and the bench predicts both
+readies in every cycle; each mutant that survived release 1.1 is caught
+by a new check; test=early_update and test=slots run as stated; and the
+B0 bench has bad copies for PC bits 47:40 of ECO A and for queued
+training writes under the barrier that keep the credits. Its release
+run, run 45 of [runs/](runs/README.rst), `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone with an empty build folder
+and an empty HOME, gave SIGNOFF PASS at A0, ECO A and ECO B under the
+release bars with nothing pending, in 117 minutes on eight threads.
+The committed views of each revision passed the rebuilt check, every
+own check passed, each of its 46 bad inputs failed and both
+equivalence jobs ended EQUIVALENT; the verdict lines are in
+[runs/signoff-release-1.2.txt](runs/signoff-release-1.2.txt). Record
+run 44, one whole `make signoff SIGNOFF_FLAGS=--record` at commit
+0a65240, wrote the runs/signoff.csv that the release run compared with
+([runs/signoff-record-1.2.txt](runs/signoff-record-1.2.txt)). The final
+DEF of each revision is byte for byte that of release 1.1's layouts,
+rebuilt from its commit (runs/, section 2.20).
+
+| Target of this change | Bar | A0 | B0 ECO A | B0 ECO B | Met |
+|---|---|---|---|---|---|
+| Mutants caught, draw over all modules | every survivor caught or shown equivalent | 30 of 30 (29) | 30 of 30 (28) | 30 of 30 (27) | yes |
+| Mutants caught, control draw | every survivor caught or shown equivalent | 20 of 20 (18) | 20 of 20 (18) | 20 of 20 (18) | yes |
+| BTB ready predicted in every cycle | fails on a difference either way | 226,328 port cycles | 231,310 port cycles | 295,986 port cycles | yes |
+| Bad RTL copies of the bench | each fails its run | 16 of 16 (7) | 2 of 2 (1) | 14 of 14 (12) | yes |
+| Bench runs | all pass | 16 of 16 | 16 of 16 | 16 of 16 | yes |
+| Final DEF | release 1.1's | equal | equal | equal | yes |
+
+Release 1.1's figures are in brackets. The BTB ready figures are the
+port cycles compared over the 16 bench runs of run 43; in 2.1%, 2.1% and
+2.7% of them the bench accepts either value (Status, below).
+
+## Release 1.1 (previous release)
 
 Release 1.1 is commit c9954fe. The repository holds no tag for it. It
 recovers clock-tree power on A0 and on both B0 revisions, with the RTL,
@@ -72,7 +109,7 @@ as in both layouts measured, that leaves ECO B at the 10.5% target, and
 it gives back 0.43 of the 0.70 mW recovered, so it was not taken. The skew
 stays within the locked bar of 58.8 ps.
 
-## Release 1.0 (previous release)
+## Release 1.0
 
 Release 1.0 is commit f62e483. The repository holds no tag for it. Its
 release run, run 32 of [runs/](runs/README.rst), gave SIGNOFF PASS at
@@ -97,8 +134,8 @@ bench with its bad RTL copies, and the hand-off views.
 
 ## Targets and results
 
-The figures below are those of release run 42 (release 1.1, commit
-c9954fe). Timing is from
+The figures below are those of release run 45 (release 1.2, commit
+4f6e903). Timing is from
 extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
 typical only, so paths that touch the SRAMs are estimates.
 
@@ -123,6 +160,7 @@ typical only, so paths that touch the SRAMs are estimates.
 | Equivalence with its RTL | proved | pass | pass | pass |
 | Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | pass |
 | Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | 25,322 |
+| Mutants caught by the bench (all, control) | 85% and 70% at least | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
 The planned size of about 48,000 cells is corrected to the 24,925 cells
 of the frozen RTL's synthesis (24,915 standard cells and 10 macros) as
@@ -173,8 +211,8 @@ reset simulation, the floorplan and scan check, the scan shift
 simulation, the idle power ratio, the SLVT share and the final outline,
 each with a bad input that must fail, and the bench's bad RTL copies. It
 then builds each B0 revision and signs it off the same way, with the
-equivalence job of its final netlist. The release run of release 1.1 took
-129 minutes on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
+equivalence job of its final netlist. The release run of release 1.2 took
+117 minutes on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
 the release bars.
 
 The project needs the installed sign-off command `signoff` (1.6d),
