@@ -344,7 +344,7 @@ module hortensia_itp
   logic [ADDR_BITS-1:0] queue_target;
   logic [SET_BITS-1:0]  queue_set;
   logic [TAG_BITS-1:0]  queue_tag;
-  logic                 credit_leave;
+  logic [1:0]           credit_leave;
   logic                 update_busy;
 
   itp_update u_update (

@@ -18,7 +18,7 @@ module itp_train
   input  logic [SET_BITS-1:0]           queue_set,
   input  logic [TAG_BITS-1:0]           queue_tag,
   output logic                          queue_pop,
-  output logic                          credit_leave,
+  output logic [1:0]                    credit_leave,
 
   input  logic                          issue,
   output logic                          read_ready,
@@ -378,7 +378,9 @@ module itp_train
     end
   end
 
-  assign credit_leave = read_valid[5] | drain;
+  // A write slot and an untrained leave can fall in one cycle, and each
+  // owes its own credit, so the two are counted rather than ORed.
+  assign credit_leave = 2'(read_valid[5]) + 2'(drain);
 
   // ====================================================================
   // Table ports

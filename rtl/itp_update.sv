@@ -34,7 +34,7 @@ module itp_update
   output logic [SET_BITS-1:0]     queue_set,
   output logic [TAG_BITS-1:0]     queue_tag,
 
-  input  logic                    credit_leave,
+  input  logic [1:0]              credit_leave,
   input  logic                    credits_release,
 
   output logic                    event_mispredict,
