@@ -25,7 +25,8 @@ export LIB_FILES             = $(SS_LIBS) \
                                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# SLVT is kept for timing repair after the clock tree.
+# SLVT is barred from synthesis and from every repair, so no SLVT logic
+# cell is placed. Its views stay loaded with the RVT and LVT ones.
 export DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* ICG* SDF*
 export SET_RC_TCL            = $(PLATFORM_DIR)/setRC.tcl
 export FUNC_SDC              = constraints/func.sdc
@@ -237,5 +238,6 @@ export RC_RULES             = $(PLATFORM_DIR)/rcx_patterns.rules
 # ----------------------------------------------------------------------
 
 # Clock slew at SS, in ps, that a leaf of the tree may reach when an ECO
-# hangs a new flop on it: the tree builder's own aim at the registers.
+# hangs a new flop on it, 7 ps under the tree builder's aim at the
+# registers (CTS_TARGET_SLEW).
 export ECO_LEAF_SLEW        = 48
