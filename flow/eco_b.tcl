@@ -252,9 +252,9 @@ eco_legalize
 # flops. Nets nearer the root drive clock gates, which count as
 # registers, and their arrival is far earlier than a leaf's.
 proc leaf_nets {clock} {
-  set leaves [tree_nets "clknet_leaf_*_$clock"]
+  set leaves [tree_nets "clknet_leaf_*" $clock]
   if {[llength $leaves] == 0} {
-    set leaves [tree_nets "clknet_*_$clock"]
+    set leaves [tree_nets "clknet_*" $clock]
   }
   if {[llength $leaves] == 0} {
     utl::error FLW 138 "ECO B: no leaf nets of clock $clock"
@@ -262,10 +262,42 @@ proc leaf_nets {clock} {
   return $leaves
 }
 
-proc tree_nets {pattern} {
+# Leaf names alone do not tell the trees apart, because the leaves of a
+# gated tree of clk can also end in _clk. A net is on the ungated tree
+# when its drivers lead back to the clock port through buffers only.
+proc on_ungated_tree {net clock} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $clock} {
+        return 1
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq {} || $net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc tree_nets {pattern clock} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match $pattern [$net getName]]} {
+    if {![string match $pattern [$net getName]] || ![on_ungated_tree $net $clock]} {
       continue
     }
     set x 0
@@ -293,6 +325,9 @@ proc flop_clock {flop} {
 }
 
 set leaves [dict create clk [leaf_nets clk] pclk [leaf_nets pclk]]
+dict for {clock nets} $leaves {
+  puts "ECO B: [llength $nets] leaf nets on the ungated tree of $clock"
+}
 set per_leaf [dict create clk 0 pclk 0]
 dict for {name flop} $flops {
   dict incr per_leaf [flop_clock $flop]
