@@ -197,7 +197,6 @@ proc splice_chain {after names} {
   upvar flops flops
   set previous [eco_inst $after]
   set out_net  [[$previous findITerm QN] getNet]
-  set enable   [[$previous findITerm SE] getNet]
   set next_pins [scan_inputs $out_net 4]
   if {[llength $next_pins] != 1} {
     utl::error FLW 135 "ECO B: $after does not lead a chain link"
@@ -206,12 +205,11 @@ proc splice_chain {after names} {
   foreach name $names {
     set flop [dict get $flops $name]
     [$flop findITerm SI] connect $link
-    [$flop findITerm SE] connect $enable
     set link [[$flop findITerm QN] getNet]
     lappend ::eco_touched $link
   }
   eco_reconnect [lindex $next_pins 0] $link
-  lappend ::eco_touched $out_net $enable
+  lappend ::eco_touched $out_net
 }
 
 proc flop_names {pattern} {
@@ -402,6 +400,31 @@ dict for {name flop} $flops {
   }
   dict incr leaf_use [$net getName]
   lappend ::eco_touched $net
+}
+
+# Each new flop takes scan enable from the nearest register of its clock
+# leaf. The flops of one chain link lie on several leaves, so the enable
+# net of the link would take all of their loads and wires.
+dict for {name flop} $flops {
+  set box [$flop getBBox]
+  set nearest {}
+  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    set enable [$other findITerm SE]
+    if {[lsearch -exact $::eco_created $other] >= 0 || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set distance [expr {abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$enable getNet]]
+    }
+  }
+  if {$nearest eq {}} {
+    utl::error FLW 139 "ECO B: no register with scan enable on the clock leaf of $name"
+  }
+  [$flop findITerm SE] connect [lindex $nearest 1]
+  lappend ::eco_touched [lindex $nearest 1]
 }
 puts "ECO B: new flops on [dict size $leaf_use] clock leaves"
 eco_legalize
