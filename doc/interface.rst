@@ -230,8 +230,10 @@ requests in flight are live. At most 20 checkpoints of a thread are
 live, and ``fetch_req_ready[t]`` is low in every cycle in which 20
 checkpoints of thread t are live. The history of a checkpoint is stored
 four cycles after acceptance, and from then on the checkpoint can be
-resolved by its update (section 5.1). The head advances at most one
-entry per cycle over resolved entries, which become free.
+resolved by its update (section 5.1). The head passes an entry resolved
+in U1 at the end of U1+1 if the head then points to it, and it passes at
+most one entry per cycle. Passed entries become free. At the live limit
+``fetch_req_ready[t]`` therefore rises in U1+2 at the earliest.
 
 Because the ring has two entries more than the live limit, the two
 entries behind the head are never reallocated. After a repair at the
@@ -320,8 +322,12 @@ An update that resolves a checkpoint whose prediction was a hit, with
 ``upd_mispredict`` low, confidence 3 and hysteresis 3, changes nothing
 and releases its credit. Every other resolving update enters the
 16-entry update queue, and its credit is owed when it leaves the queue.
-Dropped updates also owe their credit. Owed credits are returned one per
-cycle on ``upd_credit``.
+Dropped updates also owe their credit. A dropped or released update owes
+its credit in U1, a queue entry that trains owes it in the cycle in which
+its write slot is at F0, and one that leaves untrained in the cycle in
+which it leaves. Every credit owed in one cycle is kept. Owed credits are
+returned on ``upd_credit`` one per cycle in the order owed, each at the
+earliest in the second cycle after it is owed.
 
 A queue entry trains with the resolved target T, the set s and tag g
 recomputed from ``upd_pc`` and the folded lagged history kept in the
@@ -341,9 +347,11 @@ set S from all eight banks, then writes both back.
    invalid way, else the lowest way of least confidence, is written with
    valid, g, I and confidence 0.
 
-While the global enable is clear, queue entries leave without reading or
-writing the tables. An entry whose read slot was placed before the
-enable cleared in ``clk`` finishes its write slot.
+While ENABLE reads 0 in ``clk`` and no sweep is pending or running, one
+queue entry per cycle leaves without reading or writing the tables.
+While a sweep is pending or running, entries wait, also with ENABLE
+clear. An entry whose read slot was placed before the enable cleared in
+``clk`` finishes its write slot.
 
 6. Tables, BTB reads and slots
 ==============================
@@ -364,8 +372,11 @@ A table slot, a prediction, btb0 and btb1 meet at the banks in one
 cycle. A table slot holds all eight banks and is always served. Among
 the others, reads of one bank and one row share the read. Otherwise the
 prediction is served first, then the BTB port that has waited longer,
-then btb0, then btb1. A port that loses, to a slot or to another read,
-keeps its request and holds ``btbN_req_ready`` low. A port that loses
+then btb0, then btb1. A prediction whose thread is repaired in the cycle
+in which it is in F3 still takes its bank, and a BTB read of another row
+of that bank loses that cycle. One killed in F1 or F2 takes no bank. A
+port that loses, to a slot or to another read, keeps its request and
+holds ``btbN_req_ready`` low. A port that loses
 twice has one F0 bubble inserted for it, which reaches the banks three
 cycles later. The bubble is asked for in the cycle of the second loss,
 and a read accepted in the cycle of its predecessor's first loss has its
@@ -401,7 +412,8 @@ a read accepted in the cycle in which the port's previous read lost its
 bank, can meet slots while they wait. The slot takes every bank, the
 waiting read keeps its request, and a slot's write or compare is never
 changed by it. An entry whose ITT set or store set matches an older
-entry still in training waits for that entry's write slot.
+entry still in training waits for that entry's write slot, and its read
+slot then comes at the earliest in the next cycle.
 
 6.4 Order of table writes and reads
 -----------------------------------
@@ -480,8 +492,8 @@ leaves the APB registers in ``pclk`` as they were. An APB access to a
 
 ``presetn`` alone returns CONTROL to its reset value and drops an APB
 access in progress. The ``clk`` side finishes a handshake in progress on
-its own, and after ``presetn`` the APB side starts no access to a ``clk``
-register until the previous acknowledge has been seen low. The
+its own, and the next access to a ``clk`` register raises its request
+only after that acknowledge has been seen low (section 8.1). The
 prediction state is not affected.
 
 7.3 INVALIDATE
@@ -489,12 +501,20 @@ prediction state is not affected.
 
 A write of 1 to COMMAND.INVALIDATE lets every queue entry already in
 training finish its write slot and then sweeps all ten SRAMs as after
-reset. The sweep also waits until no prediction is before the response
-FIFO and no accepted BTB read is unanswered. Fetch and BTB ready are low
-from the cycle after the command reaches ``clk`` until the sweep ends.
-During the sweep updates still resolve and repair, queue entries wait,
-and the credits of dropped and settled updates are still returned.
-Histories and rings are not changed.
+reset. The command reaches ``clk`` at the fourth ``clk`` edge after the
+request rises (section 8.1), and fetch and BTB ready are low from the
+cycle that begins at the fifth until the sweep ends. Let X be the first
+cycle after the command reaches ``clk`` in which no request is in F1 to
+F4, no accepted BTB read is unanswered, and every entry already in
+training has passed F3 of its write slot. The sweep writes row 0 in X+1
+and row 255 in X+256, and the readies can be high again from X+257.
+
+An INVALIDATE that reaches ``clk`` while another is pending joins it.
+One that reaches ``clk`` during a sweep, the reset sweep included,
+starts another sweep after it. While a sweep is pending or running,
+updates still resolve and repair, queue entries wait, also with ENABLE
+clear, and the credits of dropped and settled updates are still
+returned. Histories and rings are not changed.
 
 8. Registers
 ============
@@ -525,32 +545,39 @@ An error ends the access in its first access cycle and reads zero.
 byte 0 of a write is used. Writes to counters, and in revision A0 to
 BARRIER, are ignored without an error. A drop and a write-1-to-clear of
 UPDATE_ERROR in one cycle leave the bit set. An event is counted two
-``clk`` edges after its cycle.
+``clk`` edges after its cycle. A drop sets UPDATE_ERROR at the edge at
+which DROPPED counts it, two ``clk`` edges after U1.
 
 The APB slave starts an access at the ``pclk`` edge that ends its setup
 phase, or at the third ``pclk`` edge after ``presetn`` rises if that is
 later. An access to a ``pclk`` register, and an access that is refused
 at its start, raises ``apb_pready`` at that edge. An access to a ``clk``
-register raises its request there, or after ``presetn`` at the first
-later edge at which the acknowledge of the previous handshake is seen
-low. The edges of the handshake are given below, counted from the edge
-that raises or drops the request.
+register raises its request at that edge, or at the edge after the one
+at which the acknowledge of the previous handshake is seen low if that
+is later. A request raised while the previous acknowledge is still high
+would be answered by it, and with ``clk`` slower than ``pclk``, or
+``pclk`` much faster, an access can start that early. The edges of the
+handshake are given below, counted from the edge that raises or drops
+the request.
 
 ================================ ===============================================
 Event                            Edge
 ================================ ===============================================
 request taken in ``clk``         second ``clk`` edge after the request rises
+write takes effect, read value   fourth ``clk`` edge after the request rises
 acknowledge rises                fourth ``clk`` edge after the request rises
 ``apb_pready`` rises             third ``pclk`` edge after the acknowledge rises
 acknowledge falls                third ``clk`` edge after the request drops
 acknowledge seen low in ``pclk`` second ``pclk`` edge after it falls
 ================================ ===============================================
 
-The request drops at the edge that raises ``apb_pready``. These edges
-hold at any ratio of the two clock frequencies. At 850 and 100 MHz the
-fourth ``clk`` edge always comes before the next ``pclk`` edge, so an
-access to a ``clk`` register has exactly three wait states, and one
-more for each edge by which its start waits for ``presetn``. A
+A read returns the value held in the ``clk`` cycle that the fourth edge
+ends. The request drops at the edge that raises ``apb_pready``. At 850
+and 100 MHz the fourth ``clk`` edge always comes before the next
+``pclk`` edge, so an access to a ``clk`` register has three wait states,
+or four when its setup phase directly follows the end of another
+acknowledged access to a ``clk`` register, plus one for each edge by
+which its start waits for ``presetn``. A
 synchronizer flop whose input changes close to its edge can take the
 change one edge later. At 850 and 100 MHz that never moves
 ``apb_pready``, because the acknowledge rises 3.5 to 6 ns after the
@@ -578,8 +605,11 @@ Offset Name           Domain Access Function
 ====== ============== ====== ====== =========================================
 
 ENABLE reaches ``clk`` through a two-flop synchronizer. While it reads
-0 in ``clk`` every prediction misses, updates still resolve and repair,
-and queue entries drain without training.
+0 in ``clk`` every prediction misses and updates still resolve and
+repair. Queue entries then leave without training, one per cycle, while
+no sweep is pending or running, and wait while one is (section 5.3).
+SWEEP_BUSY is 1 in exactly the cycles in which a pending or running
+sweep holds fetch and BTB ready low.
 
 8.3 BARRIER in revision B0
 --------------------------

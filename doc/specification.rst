@@ -213,13 +213,16 @@ R+8     store set written in all eight banks
 ======= ====================================================================
 
 Read slots start in queue order. An entry whose ITT set or store set
-matches an older entry still in the engine waits until that entry's
-write slot has passed F3, and it holds the entries behind it, so no
+matches an older entry still in the engine has its read slot placed at
+F0 in the cycle after that entry's write slot at the earliest, and it
+holds the entries behind it. The older entry's ITT write (F1) and store
+write (F3) then still come before the new entry's reads, so no
 read-modify-write overlaps another on one row. An entry leaves the queue
 after its write slot. A credit is owed when an entry leaves the queue or
 a released update skips it, and a counter of owed credits sends at most
-one upd_credit pulse per cycle. While the global enable is clear,
-entries leave without slots.
+one upd_credit pulse per cycle. A write slot, an untrained leave and a
+skip can owe credits in one cycle, and the counter adds them all. While
+the global enable is clear, entries leave without slots.
 
 2.5 Bank arbiter
 ----------------
@@ -551,12 +554,14 @@ presetn                     pin     pclk    reset synchronizer
 
 clk drives the predictor logic and the SRAMs, and pclk drives the APB
 block. Both enter on the west edge, clk at the middle of the edge beside
-the root gates. Gates are ``ICGx*_ASAP7_75t_R`` cells behind a wrapper,
-with SE on scan_en.
+the root gates. The RTL wrapper of a gate holds an ``ICGx1_ASAP7_75t_R``
+cell with SE on scan_en, and the layout sizes the root gates to
+``ICGx4_ASAP7_75t_L`` and the others to ``ICGx2_ASAP7_75t_L``.
 
 The idle limit (section 11.1) needs the clock stopped near its root.
-One level of root gates sits next to the clock entry, with the groups
-below.
+One level of six root gates sits next to the clock entry, with the
+groups below. The counter gate is one of the two status gates on the
+ungated branch (section 7.1).
 
 ==================================== =========================================
 Root gate                            Enabled by
@@ -567,7 +572,6 @@ update intake and queue              valid of U0, queue not empty
 training engine and store access     engine busy, bank access due next cycle
 checkpoints of thread 0              allocation, F4 write or update of thread 0
 checkpoints of thread 1              allocation, F4 write or update of thread 1
-counters                             counter events
 ==================================== =========================================
 
 A root gate sees the clock earlier than its registers by the insertion
@@ -765,8 +769,8 @@ west   apb_*, pclk, presetn, clk, rst_n, scan_en, scan_in,   111
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6
 straps, and M7 straps that are the block's supply pins. Macros connect
-from their M4 supply pins to the M5 straps. Cells are RVT and LVT, and
-SLVT is kept for timing repair within the share given in section 1.3.
+from their M4 supply pins to the M5 straps. Cells are RVT and LVT. SLVT
+is barred in every stage, so its share (section 1.3) is zero.
 
 10. Timing budgets
 ==================
