@@ -383,3 +383,29 @@ barrier-count_eight         ECO B: bit 3 of thread 1's drain count    barrier (E
                             with eight responses held shows ACTIVE1                         on a full FIFO
                             at once.
 ==========================  ========================================  ====================  ======================
+
+8. Finding after release 1.2
+============================
+
+The case below loses an update credit in the RTL of release 1.2, whose
+bench did not run it. The fix lies in the training engine and the update
+unit, and leaves the interface specification unchanged.
+
+===  ========  ========================================  ====================================  ======================
+ID   Severity  Failing case                              Fix                                   Covered by
+===  ========  ========================================  ====================================  ======================
+E1   high      ENABLE reads 0 in clk from cycle B. A     credit_leave counts a write slot and  test=enable, which
+               mispredict of thread 0 in B-9 takes its   an untrained leave in one cycle as    clears ENABLE at 48
+               read slot at F0 in B-5, and a mispredict  two, and the owed counter adds the    offsets of two
+               of thread 1 in B-4 reaches the queue      count (interface specification 5.3).  mispredicts (thread 0
+               head in B-1, where the write slot due in                                        in B-12 to B-1, thread
+               B holds it back. In B the first entry                                           1 four to seven cycles
+               passes its write slot and the second                                            later) and checks all
+               leaves untrained. The engine ORed their                                         16 credits after each
+               two credits into one, so each such cycle                                        and at idle. It must
+               lost a credit until rst_n, and after 16                                         fail on the copy
+               the update port stopped.                                                        enable-credits (make
+                                                                                               bench-cases), which
+                                                                                               loses a credit at
+                                                                                               seven of them.
+===  ========  ========================================  ====================================  ======================

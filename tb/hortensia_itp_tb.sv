@@ -3601,6 +3601,8 @@ module hortensia_itp_tb;
   // While ENABLE is clear every prediction must miss, updates still repair
   // and their credits return; afterwards the trained loops hit again (L2).
   // Predictions accepted while the change crosses may see either value.
+  // Last, ENABLE is cleared between two mispredicts at every offset that
+  // puts a write slot and an untrained leave in one cycle.
 
   task automatic test_enable();
     bit [7:0]  sets[$] = '{8'h0C, 8'hC0, 8'h3C};
@@ -3638,6 +3640,147 @@ module hortensia_itp_tb;
       fail("no hits after the enable is set again");
     drain(2000);
     check_counters();
+
+    enable_credit_sweep();
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Let B be the first clk cycle in which ENABLE reads 0. A mispredict in
+  // B-9 to B-4 has its read slot placed before B, and its write slot falls
+  // in B to B+5. A mispredict that reaches the queue head in that cycle
+  // leaves untrained, and each of the two owes a credit. The bench sees
+  // neither slot, so the pair is swept over a wider window, with ENABLE set
+  // again and the credits checked after each point.
+  task automatic enable_credit_sweep();
+    int points;
+
+    idle_traffic();
+    update_hold = '{1'b1, 1'b1};
+    fetch_stop  = '{position[0], position[1]};
+    fetch_on    = 1'b1;
+    points      = 0;
+    for (int first = -12; first <= -1; first++)
+      for (int gap = 4; gap <= 7; gap++) begin
+        enable_credit_point(first, first + gap);
+        points++;
+      end
+    $display("note: ENABLE cleared %0d times, thread 0 mispredict in B-12 to B-1, thread 1 four to seven cycles later",
+             points);
+
+    // every credit back at idle
+    fetch_on    = 1'b0;
+    update_hold = '{1'b0, 1'b0};
+    wait_cycles(80);
+    if (model.credits_held != CREDITS)
+      fail($sformatf("%0d of %0d credits held after 80 idle cycles", model.credits_held, CREDITS));
+    wait_cycles(60);
+    if (model.credits_held != CREDITS)
+      fail($sformatf("%0d of %0d credits held after 140 idle cycles", model.credits_held, CREDITS));
+  endtask
+
+  function automatic string offset_name(int offset);
+    if (offset == 0)
+      return "B";
+    return (offset < 0) ? $sformatf("B-%0d", -offset) : $sformatf("B+%0d", offset);
+  endfunction
+
+  // clk cycle of a coming time
+  function automatic int cycle_at(real at_ns);
+    real last_ns;
+    real clk_ns;
+    int  count;
+    last_ns = clk_rise_ns[clk_rise_ns.size() - 1];
+    clk_ns  = last_ns - clk_rise_ns[clk_rise_ns.size() - 2];
+    count   = 0;
+    while (last_ns + (count + 1) * clk_ns < at_ns)
+      count++;
+    return cycle + count;
+  endfunction
+
+  // The driver writes CONTROL at the second pclk edge of its access, in
+  // clk cycle W, and the two-flop synchronizer gives B = W+2.
+  task automatic enable_credit_point(int first, int second);
+    bit [4:0]  checkpoint[2];
+    bit [47:0] target[2];
+    int        found[2];
+    int        held;
+    int        clear;
+    int        written;
+    int        start;
+    real       write_ns;
+    string     what;
+
+    // an answered, unresolved checkpoint in each thread
+    fetch_stop[0] = position[0] + 1;
+    fetch_stop[1] = position[1] + 1;
+    start = cycle;
+    found = '{-1, -1};
+    next_cycle();
+    while ((found[0] < 0 || found[1] < 0) && cycle - start < 200) begin
+      next_cycle();
+      found = '{-1, -1};
+      foreach (branches[i])
+        if (position[branches[i].thread] >= fetch_stop[branches[i].thread] &&
+            thread_in_flight(branches[i].thread) == 0)
+          found[branches[i].thread] = i;
+    end
+    if (found[0] < 0 || found[1] < 0) begin
+      fail("bench: no answered checkpoint in both threads before ENABLE is cleared");
+      return;
+    end
+    for (int t = 0; t < 2; t++) begin
+      checkpoint[t] = branches[found[t]].checkpoint;
+      target[t]     = branches[found[t]].actual;
+    end
+    held = model.credits_held;
+
+    // CONTROL written 0, mispredicts around B
+    @(posedge pclk);
+    write_ns = $realtime + 2.0 * pclk_period_ns;
+    #0.5;
+    clear = cycle_at(write_ns) + 2;
+    what  = $sformatf("in clk from cycle %0d (B), mispredicts of thread 0 in %s and thread 1 in %s",
+                      clear, offset_name(first), offset_name(second));
+    model.enable_begin_change();
+    fork
+      apb_write(REG_CONTROL, 32'h0);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        written = cycle;
+      end
+      begin
+        while (cycle < clear + first)
+          next_cycle();
+        update_inject.push_back('{1'b0, checkpoint[0], 1'b1, 1'b1, 48'h0, target[0]});
+        next_cycle();
+        if (last_update_cycle != clear + first)
+          fail($sformatf("bench: thread 0 mispredict in cycle %0d, not %s", last_update_cycle, offset_name(first)));
+        while (cycle < clear + second)
+          next_cycle();
+        update_inject.push_back('{1'b1, checkpoint[1], 1'b1, 1'b1, 48'h0, target[1]});
+        next_cycle();
+        if (last_update_cycle != clear + second)
+          fail($sformatf("bench: thread 1 mispredict in cycle %0d, not %s", last_update_cycle, offset_name(second)));
+      end
+    join
+    if (written != clear - 2)
+      fail($sformatf("bench: CONTROL written in clk cycle %0d, expected %0d", written, clear - 2));
+    wait_cycles(6);
+    model.enable_end_change(1'b0);
+
+    // both credits back, then ENABLE set again
+    start = cycle;
+    while (model.credits_held < held && cycle - start < 80)
+      next_cycle();
+    if (model.credits_held < held)
+      fail($sformatf("ENABLE cleared %s: %0d of %0d credits held after %0d cycles",
+                     what, model.credits_held, CREDITS, cycle - clear));
+    model.enable_begin_change();
+    apb_write(REG_CONTROL, 32'h1);
+    wait_cycles(6);
+    model.enable_end_change(1'b1);
   endtask
 
   // ----------------------------------------------------------------------
