@@ -64,7 +64,7 @@ fourstate-case:
 BENCH_CASES     := ring-entries ring-limit ring-ids ring-reset early_update-written early_update-thread \
                    early_update-record arbitration slots \
                    slots-row slots-bank apb-acknowledge training-itt_rows resets-btb_target resets-rsp_hit \
-                   conflicts-ready
+                   conflicts-ready enable-credits
 BENCH_CASES_DIR := build/bench-cases
 
 # The bench follows the 20-entry ring of ring-entries, which then fails
