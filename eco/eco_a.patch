@@ -85,7 +85,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
  
    // branch unit
    branch_t       branches[$];
-@@ -382,6 +384,25 @@
+@@ -383,6 +385,25 @@
      return {high[15:0], low[31:2], 2'b00};
    endfunction
  
@@ -111,7 +111,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    function automatic bit random_bit();
      bit [31:0] value;
      value = random32();
-@@ -899,7 +920,10 @@
+@@ -900,7 +921,10 @@
            end
          end
        end
@@ -123,7 +123,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
          fail($sformatf("thread %0d checkpoint %0d pc %h accepted in cycle %0d: response %0d/%h, allowed (hit/target)%s",
                         request.thread, slot, request.pc, request.accepted, fetch_rsp_hit, fetch_rsp_target, allowed));
      end
-@@ -2043,7 +2067,7 @@
+@@ -2069,7 +2093,7 @@
    task automatic make_loop(bit thread, int count, bit [7:0] sets[$]);
      clear_program(thread);
      for (int i = 0; i < count; i++) begin
@@ -132,7 +132,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        program_target[thread].push_back(target_in_set(sets[i % sets.size()], {random32(), 8'(random32())}));
      end
    endtask
-@@ -2167,6 +2191,8 @@
+@@ -2193,6 +2217,8 @@
      live_recent           = '{'{0, 0, 0}, '{0, 0, 0}};
      last_fetch            = '{-10, -10};
      log_responses         = 1'b0;
@@ -141,7 +141,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      drive_fetch_valid     = 1'b0;
      drive_fetch_thread    = 1'b0;
      drive_fetch_position  = 0;
-@@ -2336,12 +2362,167 @@
+@@ -2362,12 +2388,167 @@
    // redirect: kills at every offset, and the lag independent of spacing
    // ----------------------------------------------------------------------
  
@@ -310,7 +310,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    // a path over a few branches, some of whose targets change per visit
    task automatic make_mixed_path(bit thread, int length, int branch_count, int changing, bit [7:0] sets[$]);
      bit [47:0] pcs[$];
-@@ -2382,6 +2563,11 @@
+@@ -2408,6 +2589,11 @@
      bit [48:0] reference[$];
      bit [48:0] replay[$];
  
@@ -322,7 +322,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
      reset_block();
      default_knobs();
  
-@@ -2692,7 +2878,9 @@
+@@ -2718,7 +2904,9 @@
    // line of branches one at a time, with targets that fold to zero so that
    // its history stays zero. Branch 0 misses in the swept tables and
    // repairs at checkpoint 0, branches 1 to 3 miss and train, and branches
@@ -333,7 +333,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic reset_entries();
      bit [47:0] pcs[$];
      bit [47:0] targets[$];
-@@ -2709,7 +2897,7 @@
+@@ -2735,7 +2923,7 @@
      for (int t = 0; t < 2; t++) begin
        pcs.delete();
        for (int i = 0; i < 4; i++)
@@ -342,7 +342,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
        clear_program(t);
        program_loop[t] = 1'b0;
        for (int i = 0; i < 7; i++) begin
-@@ -3147,11 +3335,12 @@
+@@ -3173,11 +3361,12 @@
      check_counters();
    endtask
  
@@ -360,7 +360,7 @@ diff -ruN a/tb/hortensia_itp_tb.sv b/tb/hortensia_itp_tb.sv
    task automatic check_record_skips(bit thread, bit [8:0] first_set, int count, int steps);
      bit [47:0]    pcs[$];
      bit [47:0]    pc;
-@@ -3167,6 +3356,7 @@
+@@ -3193,6 +3382,7 @@
        pc        = random_pc();
        pc[19:11] = '0;
        pc[10:2]  = first_set + 9'(i);
