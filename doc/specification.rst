@@ -621,25 +621,25 @@ ungated valid flops feed the gate enables and the payload registers,
 and the gated pipelines feed the ready and status registers), so all
 registers of clk are balanced to one mean arrival, and the port
 registers (those that an input port reaches or that reach an output
-port, 393 of clk) must lie within the port-register skew bar of section
+port, 392 of clk) must lie within the port-register skew bar of section
 1.3 around their mean. After the tree, a leaf whose port registers
 arrive more than 4 ps before that mean gets one buffer in front of them
-where that lowers their spread. The pclk tree is a single net from its
-root buffer to its 49 registers.
+where that lowers their spread. The pclk tree is a root buffer and four
+leaf buffers over its 49 registers.
 
 The figures below are those of the final A0 layout with extracted
 wires, from ``make clock-report`` and the idle-ratio check (runs/,
-section 2.18), beside those of release 1.0.
+section 2.22), beside those of release 1.0.
 
 ================================== ================ ================
 Figure                             Release 1.0      This tree
 ================================== ================ ================
-Ungated part: buffers and levels   68 in 14         44 in 10
-Insertion delay at SS (registers)  300 to 334 ps    275 to 316 ps
-Insertion delay at FF (registers)  157 to 180 ps    139 to 167 ps
-Port-register skew                 12.7 ps          15.0 ps
-Clock power, idle window           0.534 mW         0.265 mW
-Clock power, workload window       2.325 mW         1.634 mW
+Ungated part: buffers and levels   68 in 14         39 in 10
+Insertion delay at SS (registers)  300 to 334 ps    269 to 299 ps
+Insertion delay at FF (registers)  157 to 180 ps    137 to 159 ps
+Port-register skew                 12.7 ps          9.5 ps
+Clock power, idle window           0.534 mW         0.281 mW
+Clock power, workload window       2.325 mW         1.731 mW
 ================================== ================ ================
 
 8. Design for test
@@ -871,9 +871,9 @@ and only the short trunk up to them and the loads of the ungated clock
 In the idle window the clock network is therefore the root buffer, the
 root gates' clock pins, the padding that balances the shallower root
 groups and the ungated branch of section 7.1 with its delay chain. On
-the final A0 layout (runs/, section 2.18) the standard cells draw
-0.550 mW idle against 5.937 mW at full load, a ratio of 9.26%, of
-which the clock network takes 0.265 mW and 1.634 mW. Release 1.0's
+the final A0 layout (runs/, section 2.22) the standard cells draw
+0.559 mW idle against 5.955 mW at full load, a ratio of 9.38%, of
+which the clock network takes 0.281 mW and 1.731 mW. Release 1.0's
 tree, which delayed each ungated leaf with its own chain of large
 buffers, drew 0.814 mW and 6.632 mW (12.28%), 0.534 mW and 2.325 mW of
 them in its clock network.
@@ -930,9 +930,9 @@ The first synthesis at 20 gave 24,321 cells (run 1 in runs/). It lies
 below the count above because a checkpoint keeps only what training reads
 (128 bits, not 142) and a queue entry 75 bits, not 95. The synthesis of
 the RTL frozen at commit 1ebd725 gave 23,893 cells. With the rings of
-22 entries (commit 5ec6326) the synthesis gives 24,925 cells, of which
-10 are macros and 11,422 are registers (run 19), and this is the stated
-size of the block.
+22 entries, the synthesis of the RTL frozen at commit 45245a6 gives
+24,907 cells, of which 10 are macros and 11,422 are registers (run 46
+in runs/), and this is the stated size of the block.
 
 13. Revision B0
 ===============
@@ -964,8 +964,8 @@ with the update PC register of the same bit as its second input. The
 target register keeps its other load, the U2 register of the training
 path. Where an inverter after the target register feeds both the fold
 and the U2 register, the fold's loads of that inverter get an XOR gate
-of their own, which gives 53 gates in all on the layout of the 22-entry
-rings (run 23 in runs/).
+of their own, which gives 69 gates in all on the A0 layout of the RTL
+frozen at commit 45245a6 (run 46 in runs/).
 
 13.2 ECO B
 ----------
@@ -993,13 +993,13 @@ presetn alone clears the barrier bits, and rst_n clears the drain counts.
 The change adds 23 flops (2 barrier bits, 4 synchronizer flops each way,
 2 edge flops, 8 count flops, 2 drained flops and the registered pop),
 76 gates of the cut logic and 4 OR gates into the APB read data. The
-layout adds 39 buffers and delay cells for slew and hold on the new
-nets, 142 cells in all (run 28 in runs/).
+layout adds 40 buffers and delay cells for slew and hold on the new
+nets, 143 cells in all (run 47 in runs/).
 Each new flop joins the nearest leaf of the ungated tree of its clock,
 at most two new flops a leaf, because one leaf cannot take a dozen more
-sinks within the clock slew limit. The pclk tree has no leaf level, so
-its six new flops join its one net to the registers. Each group joins the scan chain
-beside the existing flops that it reads.
+sinks within the clock slew limit. Each group joins the scan chain
+beside the existing flops that it reads, and each new flop takes scan
+enable from the nearest register of its clock leaf.
 
 14. References
 ==============
