@@ -389,7 +389,7 @@ barrier-count_eight         ECO B: bit 3 of thread 1's drain count    barrier (E
 
 The case below loses an update credit in the RTL of release 1.2, whose
 bench did not run it. The fix lies in the training engine and the update
-unit, and leaves the interface specification unchanged.
+unit. The interface specification already asked for both credits.
 
 ===  ========  ========================================  ====================================  ======================
 ID   Severity  Failing case                              Fix                                   Covered by

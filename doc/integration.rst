@@ -309,7 +309,7 @@ static IR drop limit           3% per rail (18.9 mV), measured from the M7 pins
 measured static IR drop        0.57% (3.6 mV) on the worse rail, every revision
 ============================== ================================================
 
-The measured drop is that of the release run (run 42 in runs/), with ideal
+The measured drop is that of the release run (run 52 in runs/), with ideal
 supplies at the eleven M7 shapes of each rail. The block takes the whole
 3% per rail as its own limit (hortensia-itp specification, section
 11.3), and none of it is set aside for the chip grid. The drop of the
@@ -343,7 +343,7 @@ since ECO B adds flops to existing chains.
 
 Revision B0 differs from A0 in two functions and in nothing that the
 chip floorplan or power grid sees. The differences are listed below,
-with figures from the release run (run 42 in runs/).
+with figures from the release run (run 52 in runs/).
 
 ===================== ============================= ==============================
 Item                  A0                            B0
@@ -355,10 +355,10 @@ pins, outline, macros as built                      unchanged
 power grid            as built                      unchanged
 clock tree            as built                      unchanged, new flops on
                                                     existing leaves
-cells added           none                          53 by ECO A, 143 by ECO B
-setup WNS at SS       +77.7 ps                      +77.7 ps (ECO A), +48.8 ps
+cells added           none                          69 by ECO A, 143 by ECO B
+setup WNS at SS       +72.0 ps                      +72.0 ps (ECO A), +69.6 ps
                                                     (ECO B)
-hold WNS at FF        +16.2 ps                      +16.2 ps (ECO A), +16.8 ps
+hold WNS at FF        +10.9 ps                      +11.0 ps (ECO A), +13.1 ps
                                                     (ECO B)
 ===================== ============================= ==============================
 
@@ -374,4 +374,4 @@ clock tree and placement to those of the database it starts from. The
 timing models differ slightly between the revisions, mostly at the
 inputs whose nets the changes load (upd_target in ECO A, and several APB
 inputs and fetch_rsp_ready in ECO B). ECO B's worst setup paths start at
-fetch_rsp_ready, at +48.8 ps in run 42 against +77.7 ps for ECO A.
+fetch_rsp_ready, at +69.6 ps in run 52 against +72.0 ps for ECO A.

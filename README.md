@@ -20,7 +20,45 @@ channel, with the fetch and BTB pins on the north edge, the update pins
 on the south edge and APB on the west edge. `make doc/layout.png` makes
 the picture from the final layout.
 
-## Release 1.2 (current release)
+## Release 1.3 (current release)
+
+Release 1.3 is commit a6768b2. The repository holds no tag for it. It
+mends the update credits. With ENABLE cleared, a queue entry that passes
+its write slot and another that leaves untrained in the same cycle each
+owe a credit, and the RTL of release 1.2 returned only one of them, so
+the branch unit lost a credit each time until `rst_n`. The RTL now
+counts both and is frozen again at commit 45245a6. A0 is laid out again
+from it, ECO A and ECO B are rerun on the new A0 database, and ECO B now
+gives each new flop the scan enable of its own clock leaf. test=enable
+clears ENABLE between two mispredicts at 48 offsets and checks every
+credit (design review, section 8). Its release run, run 52 of
+[runs/](runs/README.rst), `make signoff SIGNOFF_FLAGS=--release` in a
+fresh clone with an empty build folder and an empty HOME, gave SIGNOFF
+PASS at A0, ECO A and ECO B under the release bars with nothing
+pending, in 53 minutes on eight threads. The committed views of
+each revision passed the rebuilt check, every own check passed, each of
+its 47 bad inputs failed and both equivalence jobs ended EQUIVALENT; the
+verdict lines are in
+[runs/signoff-release-1.3.txt](runs/signoff-release-1.3.txt). Run 51,
+one sign-off run with `--record` a level, wrote the runs/signoff.csv that
+the release run compared with.
+
+| Target of this change | Bar | A0 | B0 ECO A | B0 ECO B | Met |
+|---|---|---|---|---|---|
+| Credits with ENABLE cleared | all 16 back at every offset | 48 of 48 offsets | 48 of 48 offsets | 48 of 48 offsets | yes |
+| Bad RTL copy with the one-bit credit | fails test=enable | fails at 7 offsets | not a listed case | not a listed case | yes |
+| Layout and ECOs redone on the mended RTL | sign-off passes | pass | pass, 69 cells | pass, 143 cells | yes |
+| Equivalence of each netlist with its RTL | proved | pass | pass | pass | yes |
+| Mutants caught (all, control) | 85% and 70% at least | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | yes |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 | yes |
+
+The bad copy `enable-credits` restores the one-bit credit of release
+1.2 and loses a credit at 7 of the 48 offsets (runs/, section 2.22).
+The same change on the RTL of either B0 revision failed at the same
+offsets, but it is not among the listed cases of `make
+eco-bench-cases`.
+
+## Release 1.2 (previous release)
 
 Release 1.2 is commit 4f6e903. The repository holds no tag for it. It
 completes the interface and the bench, with the RTL, the layout scripts
@@ -50,14 +88,14 @@ rebuilt from its commit (runs/, section 2.20).
 | Mutants caught, control draw | every survivor caught or shown equivalent | 20 of 20 (18) | 20 of 20 (18) | 20 of 20 (18) | yes |
 | BTB ready predicted in every cycle | fails on a difference either way | 226,328 port cycles | 231,310 port cycles | 295,986 port cycles | yes |
 | Bad RTL copies of the bench | each fails its run | 16 of 16 (7) | 2 of 2 (1) | 14 of 14 (12) | yes |
-| Bench runs | all pass | 16 of 16 | 16 of 16 | 16 of 16 | yes |
+| Bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 | yes |
 | Final DEF | release 1.1's | equal | equal | equal | yes |
 
 Release 1.1's figures are in brackets. The BTB ready figures are the
-port cycles compared over the 16 bench runs of run 43; in 2.1%, 2.1% and
+port cycles compared over the 12 bench runs of run 43; in 2.1%, 2.1% and
 2.7% of them the bench accepts either value (Status, below).
 
-## Release 1.1 (previous release)
+## Release 1.1
 
 Release 1.1 is commit c9954fe. The repository holds no tag for it. It
 recovers clock-tree power on A0 and on both B0 revisions, with the RTL,
@@ -134,36 +172,36 @@ bench with its bad RTL copies, and the hand-off views.
 
 ## Targets and results
 
-The figures below are those of release run 45 (release 1.2, commit
-4f6e903). Timing is from
+The figures below are those of release run 52 (release 1.3, commit
+a6768b2). Timing is from
 extracted parasitics with 5% OCV and 10% on the SRAMs, whose Liberty is
 typical only, so paths that touch the SRAMs are estimates.
 
 | Target | Limit | A0 base | B0 ECO A | B0 ECO B |
 |---|---|---|---|---|
-| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +77.7 ps | +77.7 ps | +48.8 ps |
-| Hold at SS and FF | 8 ps uncertainty | +41.7 ps SS, +16.2 ps FF | +41.7 ps SS, +16.2 ps FF | +38.7 ps SS, +16.8 ps FF |
-| Scan shift, both clocks | 10 ns | setup +928 ps | setup +928 ps | setup +842 ps |
-| Port-register skew | 5% of the period or 30 ps | 15.0 ps | 15.0 ps | 15.2 ps |
+| clk setup at SS (0.63 V, 100 C) | 1176 ps, 35 ps uncertainty | +72.0 ps | +72.0 ps | +69.6 ps |
+| Hold at SS and FF | 8 ps uncertainty | +27.8 ps SS, +10.9 ps FF | +29.2 ps SS, +11.0 ps FF | +30.3 ps SS, +13.1 ps FF |
+| Scan shift, both clocks | 10 ns | setup +718 ps | setup +718 ps | setup +710 ps |
+| Port-register skew | 5% of the period or 30 ps | 9.5 ps | 9.5 ps | 9.3 ps |
 | clk to pclk crossings | bounded, synchronized | pass | pass | pass (two more) |
 | Throughput | 1 prediction and 2 BTB reads a cycle | 1.0 and 2.0 | 1.0 and 2.0 | 1.0 and 2.0 |
 | Prediction and BTB read latency | 6 and 4 cycles at most | 5 and 3 | 5 and 3 | 5 and 3 |
-| Outline | near 1.5:1 at 46% | 1.478:1 at 45.5% | 1.478:1 at 45.5% | 1.478:1 at 45.5% |
+| Outline | near 1.5:1 at 46% | 1.478:1 at 45.6% | 1.478:1 at 45.6% | 1.478:1 at 45.6% |
 | Die area | 34,500 um2 at most | 34,451 um2 | 34,451 um2 | 34,451 um2 |
 | Routing layers | M1 to M7 | no router violation | no router violation | no router violation |
 | Static IR drop | 3% per rail | 0.57% (3.6 mV) | 0.57% (3.6 mV) | 0.57% (3.6 mV) |
 | SLVT share | 25% of cells at most | 0.00% | 0.00% | 0.00% |
-| Idle standard-cell power | 14% of full load at most | 9.26% | 9.20% | 9.49% |
+| Idle standard-cell power | 14% of full load at most | 9.38% | 9.32% | 9.60% |
 | Full scan | every flop but the reset synchronizers | 9 chains, shift clean | 9 chains, shift clean | 9 chains, shift clean |
 | DRC and LVS | no error beyond a stock block's | pass | pass | pass |
-| ECO size | 300 cells added or moved at most | n/a | 53 cells | 143 cells |
+| ECO size | 300 cells added or moved at most | n/a | 69 cells | 143 cells |
 | Equivalence with its RTL | proved | pass | pass | pass |
 | Committed views equal the rebuilt ones | LEF equal, Liberty within 1% | pass | pass | pass |
-| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,904 | 24,939 | 25,322 |
+| Size (logic cells, sign-off count) | about 48,000 cells planned | 24,886 | 24,937 | 25,343 |
 | Mutants caught by the bench (all, control) | 85% and 70% at least | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
-The planned size of about 48,000 cells is corrected to the 24,925 cells
-of the frozen RTL's synthesis (24,915 standard cells and 10 macros) as
+The planned size of about 48,000 cells is corrected to the 24,907 cells
+of the frozen RTL's synthesis (24,897 standard cells and 10 macros) as
 the specification allows. CHECKPOINTS is already at its largest accepted
 value and nothing is added to reach a size. Each B0 revision is proved
 equal to its patched RTL twice, by the sign-off command's equivalence
@@ -203,7 +241,9 @@ the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed layout, the floorplan and scan check with its
 failing cases, and the directed bench runs on RTL copies that break
 their rules, for the base (`make bench-cases`) and for both B0
-revisions (`make eco-bench-cases`), 15.7 minutes on 4 threads from an empty build folder and an empty HOME (commit 0a65240, with a sign-off run loading the machine).
+revisions (`make eco-bench-cases`), 7.7 minutes on 4 threads from
+an empty build folder and an empty HOME (commit a6768b2, with a sign-off
+run loading the machine).
 
 `make signoff` rebuilds every stage to GDS and the hand-off views, runs
 the whole sign-off and then the project's own checks: the four-state
@@ -211,8 +251,8 @@ reset simulation, the floorplan and scan check, the scan shift
 simulation, the idle power ratio, the SLVT share and the final outline,
 each with a bad input that must fail, and the bench's bad RTL copies. It
 then builds each B0 revision and signs it off the same way, with the
-equivalence job of its final netlist. The release run of release 1.2 took
-117 minutes on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
+equivalence job of its final netlist. The release run of release 1.3 took
+53 minutes on eight threads. `make signoff SIGNOFF_FLAGS=--release` runs it with
 the release bars.
 
 The project needs the installed sign-off command `signoff` (1.6d),
@@ -234,17 +274,18 @@ lists with their versions and the steps they run.
 ## Status
 
 The RTL was reopened after its first freeze (commit 1ebd725) so that
-each thread keeps 20 live checkpoints in a ring of 22 entries, and is
-frozen again at commit 5ec6326. The outline is derived from the routed
-cell area of that RTL, inside the die area goal of 34,500 um2. Revision
+each thread keeps 20 live checkpoints in a ring of 22 entries (commit
+5ec6326), and once more to count both credits owed in one cycle, and is
+frozen at commit 45245a6. The outline is derived from the routed cell
+area of the 22-entry rings, inside the die area goal of 34,500 um2. Revision
 B0 changes the routed database only through the two ECO scripts, with
 the pins, outline, power grid and clock tree of the database before it,
-and its new flops on existing clock leaves and scan chains. Release 1.1 changed
-the clock tree and the repairs after it. Release 1.2 changes the
-specification, the interface, the testbench in tb/, the bench's bad RTL
-copies and the bench hunks of both ECO patches, and nothing else: the
-RTL, the RTL hunks of both ECO patches, the layout scripts and the ECO
-scripts are those of release 1.1. ECO A awaits
+and its new flops on existing clock leaves and scan chains. Release 1.3
+changes the owed-credit count of the RTL, test=enable and its bad RTL
+copy, the bench hunks of both ECO patches, ECO B's scan-enable links and
+leaf search, and the documents. The floorplan, clock and layout
+settings are those of release 1.1, and A0, ECO A and ECO B are laid out
+again with them. ECO A awaits
 performance-model approval from the core architects. signoff/pending
 lists no open item. The design is flat, so the sign-off command's
 timing is already flat timing.
@@ -264,20 +305,36 @@ The weaknesses known today are these.
   Bank 2's btb0 read owner and the FIFO head's hit bit without reset
   show on the response ports through rst_n, which the bench now checks
   (resets-btb_target, resets-rsp_hit). ECO B's survivor in bit 3 of
-  thread 1's drain count is not equivalent, as release 1.1's README
-  said: it drops a count of eight to zero, and BARRIER1 is now set with
-  the FIFO full (barrier-count_eight). No survivor was found equivalent,
-  so no equivalence proof of a mutant was run. Record run 44 catches 30
-  of 30 and 20 of 20 at every level.
+  thread 1's drain count drops a count of eight to zero, and BARRIER1
+  is now set with the FIFO full (barrier-count_eight). Release run 52
+  draws from the RTL of release 1.3 and catches 30 of 30 and 20 of 20
+  at every level. At each level the command proved one drawn mutant
+  equivalent (bank 5's `read_train` stuck at 0) and set one aside by
+  its rule, without proof (the lost reset of btb1's `second_due`), and
+  redrew both. No bench check targets the second: the first clk edge of
+  any reset clears its inputs and the second clears the flop, while
+  every ready is still low.
+- test=enable clears ENABLE at 48 offsets of two mispredicts, thread 0
+  first and thread 1 four to seven cycles later, with no BTB traffic
+  and no same-set stall, so other orders and mixes of the two credit
+  events are not run. B, the first cycle in which ENABLE reads 0 in
+  clk, is taken from the APB driver's writing edge and the two-flop
+  synchronizer, not seen in the RTL, and the window is wider than the
+  seven offsets that fail on the bad copy. After a first loss a later
+  offset reports only further losses, and the 16 credits are checked
+  as a whole at idle. The counter check after the sweep leaves out
+  ALLOCATIONS and ALLOC_FAILS, because entries queued while ENABLE
+  changes may or may not train. The bad copy `enable-credits` is not a
+  listed case of `make eco-bench-cases`; the same change failed at the
+  same seven offsets on the RTL of both B0 revisions.
 - BTB ready is stated for every cycle (interface specification 6.5)
   and predicted by the bench in every cycle of every run that drives
   the BTB ports, failing on a difference either way (conflicts-ready).
   Where the bench cannot follow a prediction's row or a table slot's
   kind, as with both threads at the live limit, it accepts either
-  value: 4,815 of 226,328 port cycles (2.1%) over the 16 base bench
-  runs, 2.1% for ECO A and 2.7% for ECO B, and 516, 534 and 908 port
-  cycles beside rst_n or an INVALIDATE are not judged (runs/, section
-  2.20). One case that the earlier text did not foresee, found in
+  value: 4,815 of 233,642 port cycles (2.1%) over the 12 base bench
+  runs, 2.0% for ECO A and 2.6% for ECO B, and 516, 534 and 908 port
+  cycles beside rst_n or an INVALIDATE are not judged (run 49). One case that the earlier text did not foresee, found in
   test=resets, is now stated: a prediction killed in F2 or F3 still
   lowers the ready of a read on its bank.
 - test=early_update meets a request of the other thread on the same id
@@ -293,14 +350,12 @@ The weaknesses known today are these.
   every entry, so the history half of review case C1's reset case
   cannot occur in this RTL. Its bad RTL copy (ring-reset) therefore
   also keeps the gates closed and starts its flops at zero.
-- The port-register skew is 15.0, 15.0 and 15.2 ps against
-  release 1.0's 12.7, 12.7 and 12.6 ps, a missed target of release 1.1
-  (within the locked 58.8 ps). The ungated branch is delayed as a whole
-  to the mean of the port registers, but its registers behind the
-  intake gates and the gated trees' own groups spread by up to 25 ps,
-  and the builder's tighter skew bound that closes it costs most of
-  the recovered power (runs/, section 2.17). The clock skew over all
-  registers rose from 28.9 to 36.4 ps at A0.
+- The port-register skew is 9.5, 9.5 and 9.3 ps, within release 1.1's
+  target of release 1.0's 12.7 ps, which release 1.1 and 1.2 missed at
+  15.0 ps. The clock settings are those of release 1.1, so the gain
+  comes with the new placement and not from a change to the tree, and
+  another layout can spread the port registers again (runs/, sections
+  2.17 and 2.22). The clock skew over all registers is 27.0 ps at A0.
 - The clock-tree stage judges a structure with placement-estimated
   wires, and its port-register skew differed from the routed one by up
   to 3 ps either way, so the leaf trim is judged before routing only.
@@ -324,8 +379,8 @@ The weaknesses known today are these.
   that clears BARRIER on rst_n is caught by a check that existed
   before.
 - `fetch_rsp_ready` drives the response FIFO directly instead of through
-  a boundary register. Its paths were ECO B's worst in release 1.0, at
-  +22.5 ps, and are +48.8 ps in release 1.1 (run 42).
+  a boundary register. Its paths are ECO B's worst, at +69.6 ps in
+  run 52 (+48.8 ps in release 1.1 and 1.2).
 - The APB slave starts an access on `apb_psel` and never reads
   `apb_penable`, which is listed as an unread input.
 - The IR drop is computed with the supplies fed over the block's eleven
