@@ -453,8 +453,9 @@ F3 in X is the request accepted in X-3 when its ITT compare in F2 hits,
 with the global enable set in F2, and its bank is bits 10:8 of the hit
 way's index. A request killed in F1, by a mispredict of its thread on the
 update port in its acceptance cycle X-3, has no prediction in F3. A
-request killed in F2 or later, by a mispredict in X-2 or X-1, still
-counts, although it reads no bank. In revision B0 the compare is the one
+request killed in F2, by a mispredict in X-2, still counts, although it
+reads no bank, and one killed in F3, by a mispredict in X-1, still reads
+its bank (section 6.2). In revision B0 the compare is the one
 before the barrier's forced miss (section 8.3).
 
 Each term follows from the ports. Grants show as ``btbN_rsp_valid`` two

@@ -152,13 +152,14 @@ keeps its request through them (section 2.5).
 
 The ports foresee a prediction from its F2 compare, one cycle before
 F3, so a prediction that a repair kills in F2 or F3 still lowers
-btbN_req_ready for a read on its bank, although it reads no bank
-(interface specification section 6.5). Run test=resets of the release
-1.2 bench shows this in cycle 587. A mispredict of thread 0 on the
-update port in cycle 586 kills that thread's request accepted in 584
-while it is in F2, and btb1_req_ready is low in 587 for a read of bank
-3. No read is lost or delayed beyond its bound, and the cost is one
-cycle without a BTB acceptance on that port.
+btbN_req_ready for a read on its bank. One killed in F2 reads no bank,
+and one whose thread is repaired while it is in F3 still reads its bank
+(interface specification, sections 6.2 and 6.5). Run test=resets of the
+bench shows the second case in cycle 587. A mispredict of thread 0 on
+the update port in cycle 586 repairs the thread in 587, while its
+request accepted in 584 is in F3, and btb1_req_ready is low in 587 for
+a read of bank 3. No read is lost or delayed beyond its bound, and the
+cost is one cycle without a BTB acceptance on that port.
 
 2.3 Update stages
 -----------------
