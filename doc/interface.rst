@@ -505,14 +505,16 @@ training finish its write slot and then sweeps all ten SRAMs as after
 reset. The command reaches ``clk`` at the fourth ``clk`` edge after the
 request rises (section 8.1), and fetch and BTB ready are low from the
 cycle that begins at the fifth until the sweep ends. Let X be the first
-cycle after the command reaches ``clk`` in which no request is in F1 to
-F4, no accepted BTB read is unanswered, and every entry already in
-training has passed F3 of its write slot. The sweep writes row 0 in X+1
-and row 255 in X+256, and the readies can be high again from X+257.
+cycle, from the one that begins at the fifth edge, in which no request
+is in F1 to F4, no accepted BTB read is unanswered, and every entry
+already in training has passed F3 of its write slot. The sweep writes
+row 0 in X+1 and row 255 in X+256, and the readies can be high again
+from X+257.
 
 An INVALIDATE that reaches ``clk`` while another is pending joins it.
 One that reaches ``clk`` during a sweep, the reset sweep included,
-starts another sweep after it. While a sweep is pending or running,
+starts another sweep after it, whose X is at the earliest the cycle
+after that sweep's last row. While a sweep is pending or running,
 updates still resolve and repair, queue entries wait, also with ENABLE
 clear, and the credits of dropped and settled updates are still
 returned. Histories and rings are not changed.
